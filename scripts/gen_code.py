@@ -26,6 +26,8 @@ BANK_DEPTH = 64
 SIGN_BANKS = 5
 SIGN_DEPTH = 256
 OPERAND_BANKS = 2
+CLOSE_OFFSET = 5
+W5_OFFSET = 5
 OPERAND_WRITE_OFFSET = 6
 MINIMA_WORDS = 9
 MINIMA_WRITE_OFFSET = 8
@@ -36,6 +38,10 @@ LATENCY_ALLOWANCE = 13
 SEED = 4099
 SPACING = 3
 WRAP_GAP = 5
+BYPASS_DISTANCE = 2
+# no planned pair crosses the iteration wrap, because at a sector hand-over the next sector's first read of its column
+# would fall in the cycle of the last write-back, before the output can read the column
+BYPASS_SOURCES = tuple(range(LAYERS - BYPASS_DISTANCE))
 TRIPLE_STEPS = 400_000
 MIN_NEIGHBOUR_LAYERS = 10
 
@@ -256,25 +262,30 @@ def check_mixing(rom, layers_of, fail, report):
 
 # schedule simulation
 
-def simulate(code, rom, sectors):
-    weights = rom["weights"]
-    start = rom["start"]
-    iterations = sum(sectors)
-    sector_of_iteration = np.repeat(np.arange(len(sectors)), sectors)
-    first_iteration = np.concatenate([[True] + [False] * (n - 1) for n in sectors])
-    last_iteration = np.concatenate([[False] * (n - 1) + [True] for n in sectors])
-
+def layer_timing(weights, iterations):
+    weights = np.asarray(weights, dtype=np.int64)
+    start = np.concatenate([[0], np.cumsum(weights)[:-1]])
     instances = iterations * LAYERS
     inst_layer = np.tile(np.arange(LAYERS), iterations)
     inst_iteration = np.repeat(np.arange(iterations), LAYERS)
     inst_weight = weights[inst_layer]
     layer_start = inst_iteration * ENTRIES + start[inst_layer]
-    close = layer_start + inst_weight + 5
+    close = layer_start + inst_weight + CLOSE_OFFSET
     write_back = np.zeros(instances, dtype=np.int64)
     for k in range(instances):
         write_back[k] = close[k] + 1
         if k > 0:
             write_back[k] = max(write_back[k], write_back[k - 1] + inst_weight[k - 1])
+    return inst_layer, inst_weight, layer_start, close, write_back
+
+
+def simulate(code, rom, sectors):
+    weights = rom["weights"]
+    iterations = sum(sectors)
+    sector_of_iteration = np.repeat(np.arange(len(sectors)), sectors)
+    first_iteration = np.concatenate([[True] + [False] * (n - 1) for n in sectors])
+    last_iteration = np.concatenate([[False] * (n - 1) + [True] for n in sectors])
+    inst_layer, inst_weight, layer_start, close, write_back = layer_timing(weights, iterations)
 
     count = iterations * ENTRIES
     entry = np.tile(np.arange(ENTRIES), iterations)
@@ -295,7 +306,7 @@ def simulate(code, rom, sectors):
         "weight": weights[rom["layer"][entry]],
         "r0": layer_start[instance] + position,
         "w0": write_back[instance] + position,
-        "w5": write_back[instance] + position + 5,
+        "w5": write_back[instance] + position + W5_OFFSET,
         "layer_start": layer_start,
         "close": close,
         "write_back": write_back,
@@ -351,20 +362,35 @@ def check_schedule(code, rom, sim, fail, report):
         k = int(np.argmin(np.where(margin < 0, r0[nxt], np.iinfo(np.int64).max)))
         p, n = prev[k], nxt[k]
         fail.add("read after write-back",
-                 f"read by layer {sim['layer'][n]} position {sim['position'][n]} comes {int(-margin[k])} cycles before "
+                 f"read by layer {sim['layer'][n]} position {sim['position'][n]} comes {int(-margin[k])} cycle(s) before "
                  f"the write-back of layer {sim['layer'][p]} position {sim['position'][p]} at cycle {int(w5[p])}",
                  cycle=r0[n], column=column[n])
-    report["read after write-back margin"] = int(margin.min())
-    report["bypasses"] = int((margin == 0).sum())
+    later = margin[margin > 0]
+    report["read after write-back margin"] = (f"{int(margin.min())} cycles, "
+                                              f"{int(later.min()) if len(later) else 'none'} without a bypass")
     distance = (sim["layer"][nxt] - sim["layer"][prev]) % LAYERS
     report["closest layer distance"] = int(distance.min())
 
-    # posterior bank of the read against the bank written
-    # first touches that read the prior count too, because the R0 bank stall does not exempt them
+    # bypasses
+    # a first touch of a new sector reads the prior, never the previous sector's write-back
     both = np.where((r0_column >= 0) & (w5_column >= 0))[0]
     rc = r0_column[both]
     wc = w5_column[both]
     bypass = (rc == wc) & ~sim["new_sector_first"][r0_index[both]]
+    reader = r0_index[both[bypass]]
+    sectors = sim["sectors"]
+    counts = np.bincount(sim["iteration"][reader], minlength=sum(sectors))
+    opening = np.concatenate([[True] + [False] * (n - 1) for n in sectors])
+    report["bypasses"] = (f"{value_range(counts[~opening])} an iteration, {value_range(counts[opening])} in the first "
+                          f"iteration of a sector, {int(counts[:sectors[0]].sum())} in the first sector after reset "
+                          f"({sectors[0]} iterations)")
+    steady = reader[sim["iteration"][reader] == np.flatnonzero(~opening)[0]]
+    writer = w5_index[r0[steady]]
+    report["bypass layers"] = " ".join(f"{sim['layer'][a]}-{sim['layer'][b]}" for a, b in zip(writer, steady)) or "none"
+    report["bypass banks"] = " ".join(str(int(x)) for x in np.bincount(bank[column[steady]], minlength=POSTERIOR_BANKS))
+
+    # posterior bank of the read against the bank written
+    # first touches that read the prior count too, because the R0 bank stall does not exempt them
     clash = (bank[rc] == bank[wc]) & ~bypass
     if clash.any():
         k = int(np.argmax(clash))
@@ -405,6 +431,13 @@ def check_schedule(code, rom, sim, fail, report):
     report["latency range"] = f"{int((latency - sim['weight']).min())}..{int((latency - sim['weight']).max())} above the row weight"
 
     check_output(code, rom, sim, bank, r0_column, w5_column, fail, report)
+
+
+def value_range(values):
+    if len(values) == 0:
+        return "none"
+    low, high = int(values.min()), int(values.max())
+    return str(low) if low == high else f"{low}..{high}"
 
 
 def closest(times, keys, banks):
@@ -531,23 +564,36 @@ def check_code(code):
 
 # generation
 
-def column_cost(layers):
+def column_cost(layers, pair=None):
     cost = 0
-    for i in range(COLUMN_WEIGHT):
-        for j in range(i + 1, COLUMN_WEIGHT):
-            if cyclic_distance(layers[i], layers[j]) < SPACING:
-                cost += 1
+    for a, b in itertools.combinations(sorted(int(l) for l in layers), 2):
+        if cyclic_distance(a, b) < SPACING and (a, b) != pair:
+            cost += 1
+    if pair is not None and not set(pair) <= {int(l) for l in layers}:
+        cost += 1
     gap = int(min(layers)) + LAYERS - int(max(layers))
     if gap < WRAP_GAP:
         cost += WRAP_GAP - gap
     return cost
 
 
-def choose_layers(rng, weights):
-    stubs = np.repeat(np.arange(LAYERS), weights)
+def planned_pairs():
+    pairs = [(x, x + BYPASS_DISTANCE) for x in BYPASS_SOURCES]
+    return pairs + [None] * (COLUMNS - len(pairs))
+
+
+def choose_layers(rng, weights, pairs):
+    # a planned column keeps its pair in entries 0 and 1
+    planned = sum(p is not None for p in pairs)
+    stubs = list(np.repeat(np.arange(LAYERS), weights))
+    for pair in pairs[:planned]:
+        for l in pair:
+            stubs.remove(l)
+    stubs = np.array(stubs)
     rng.shuffle(stubs)
-    sets = stubs.reshape(COLUMNS, COLUMN_WEIGHT).copy()
-    cost = np.array([column_cost(s) for s in sets])
+    sets = np.concatenate([np.array(pairs[:planned], dtype=np.int64), stubs[:2 * planned].reshape(planned, 2)], axis=1)
+    sets = np.concatenate([sets, stubs[2 * planned:].reshape(COLUMNS - planned, COLUMN_WEIGHT)])
+    cost = np.array([column_cost(s, pairs[c]) for c, s in enumerate(sets)])
     temperature = 0.5
     for step in range(2_000_000):
         bad = np.flatnonzero(cost)
@@ -557,11 +603,11 @@ def choose_layers(rng, weights):
         b = int(rng.integers(COLUMNS))
         if a == b:
             continue
-        i = int(rng.integers(COLUMN_WEIGHT))
-        j = int(rng.integers(COLUMN_WEIGHT))
+        i = int(rng.integers(2 if a < planned else 0, COLUMN_WEIGHT))
+        j = int(rng.integers(2 if b < planned else 0, COLUMN_WEIGHT))
         sets[a, i], sets[b, j] = sets[b, j], sets[a, i]
-        new_a = column_cost(sets[a])
-        new_b = column_cost(sets[b])
+        new_a = column_cost(sets[a], pairs[a])
+        new_b = column_cost(sets[b], pairs[b])
         delta = new_a + new_b - cost[a] - cost[b]
         if delta <= 0 or rng.random() < np.exp(-delta / temperature):
             cost[a], cost[b] = new_a, new_b
@@ -570,14 +616,14 @@ def choose_layers(rng, weights):
         temperature = max(0.05, temperature * 0.9999)
     else:
         raise RuntimeError("layer assignment did not converge")
-    return spread_triples(rng, np.sort(sets, axis=1).tolist())
+    return spread_triples(rng, np.sort(sets, axis=1).tolist(), pairs)
 
 
 def triples(layers):
     return list(itertools.combinations(layers, 3))
 
 
-def spread_triples(rng, sets):
+def spread_triples(rng, sets, pairs):
     # fewer column pairs sharing three layers means fewer short cycles
     count = Counter(t for s in sets for t in triples(s))
     total = sum(v * (v - 1) // 2 for v in count.values())
@@ -595,7 +641,7 @@ def spread_triples(rng, sets):
             continue
         new_a.sort()
         new_b.sort()
-        if column_cost(new_a) or column_cost(new_b):
+        if column_cost(new_a, pairs[a]) or column_cost(new_b, pairs[b]):
             continue
         old = triples(sets[a]) + triples(sets[b])
         new = triples(new_a) + triples(new_b)
@@ -613,31 +659,49 @@ def spread_triples(rng, sets):
     return np.array(sets)
 
 
-def order_layers(rng, sets):
+def bypass_lead(weights):
+    # layer x+2 reads position p - lead[x] in the cycle that layer x writes back position p
+    _, _, layer_start, _, write_back = layer_timing(weights, 2)
+    return [int(layer_start[x + BYPASS_DISTANCE] - write_back[x] - W5_OFFSET) for x in range(LAYERS)]
+
+
+def order_layers(rng, sets, pairs, weights):
     first = sets.min(axis=1)
     last = sets.max(axis=1)
     tie = rng.random(len(sets))
+    lead = bypass_lead(weights)
 
-    # numbering follows the order of new columns in their first layer
-    number = np.empty(len(sets), dtype=np.int64)
-    new_order = []
-    n = 0
-    for l in range(LAYERS):
-        new = [c for c in range(len(sets)) if first[c] == l]
-        new.sort(key=lambda c: (last[c], tie[c]))
-        new_order.append(new)
-        for c in new:
-            number[c] = n
-            n += 1
+    # planned pairs at bypass positions
+    fixed = [{} for _ in range(LAYERS)]
+    for c, pair in enumerate(pairs):
+        if pair is None:
+            continue
+        x, y = pair
+        options = [p for p in range(lead[x], weights[x]) if p not in fixed[x] and p - lead[x] not in fixed[y]]
+        p = options[int(rng.integers(len(options)))]
+        fixed[x][p] = c
+        fixed[y][p - lead[x]] = c
 
+    # columns ending in the layer, then passing ones, then new ones by their last layer
+    number = np.full(len(sets), -1)
+    count = 0
     layer_columns = []
     for l in range(LAYERS):
-        members = [c for c in range(len(sets)) if l in sets[c]]
+        members = [c for c in range(len(sets)) if l in sets[c] and c not in fixed[l].values()]
         ending = sorted([c for c in members if last[c] == l], key=lambda c: number[c])
         middle = [c for c in members if first[c] != l and last[c] != l]
         middle = [middle[i] for i in rng.permutation(len(middle))]
-        layer_columns.append([int(number[c]) for c in ending + middle + new_order[l]])
-    return layer_columns
+        new = sorted([c for c in members if first[c] == l], key=lambda c: (last[c], tie[c]))
+        rest = iter(ending + middle + new)
+        order = [fixed[l][p] if p in fixed[l] else next(rest) for p in range(weights[l])]
+
+        # numbering by first touch in schedule order
+        for c in order:
+            if number[c] < 0:
+                number[c] = count
+                count += 1
+        layer_columns.append(order)
+    return [[int(number[c]) for c in order] for order in layer_columns]
 
 
 def choose_shifts(rng, layer_columns):
@@ -780,8 +844,9 @@ def improve_output(rng, code, rom, pairs):
 def generate():
     rng = np.random.default_rng(SEED)
     weights = [HEAVY_WEIGHT if l in HEAVY_LAYERS else LIGHT_WEIGHT for l in range(LAYERS)]
-    sets = choose_layers(rng, weights)
-    layer_columns = order_layers(rng, sets)
+    pairs = planned_pairs()
+    sets = choose_layers(rng, weights, pairs)
+    layer_columns = order_layers(rng, sets, pairs, weights)
     layer_shifts = choose_shifts(rng, layer_columns)
     code = {
         "weights": weights,

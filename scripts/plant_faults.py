@@ -47,6 +47,28 @@ def plant_read_before_write(code):
     raise RuntimeError("no place found for the read-before-write fault")
 
 
+def plant_early_read(code):
+    # a bypass pair with the later read moved one position ahead, or the write-back one behind
+    lead = gen.bypass_lead(code["weights"])
+    columns = code["layer_columns"]
+    for x in range(gen.LAYERS):
+        y = (x + gen.BYPASS_DISTANCE) % gen.LAYERS
+        for p, c in enumerate(columns[x]):
+            q = p - lead[x]
+            if not 0 <= q < len(columns[y]) or columns[y][q] != c:
+                continue
+            for layer, a, b in ((y, q, q - 1), (x, p, p + 1)):
+                if not 0 <= b < len(columns[layer]):
+                    continue
+                trial = copy.deepcopy(code)
+                for lists in (trial["layer_columns"][layer], trial["layer_shifts"][layer]):
+                    lists[a], lists[b] = lists[b], lists[a]
+                if failing_rules(trial) == {"rule read after write-back"}:
+                    return trial, (f"column {c} at layer {x} position {trial['layer_columns'][x].index(c)} and "
+                                   f"layer {y} position {trial['layer_columns'][y].index(c)}, read one cycle early")
+    raise RuntimeError("no place found for the early read fault")
+
+
 def plant_late_output(code):
     # layer 27 writes a column back one cycle before the next iteration reads it in layer 1, which is legal inside
     # a sector, but at the hand-over the output finds no cycle left to read it
@@ -110,8 +132,8 @@ def main():
     code, _ = gen.load_description(ROOT / "code" / "ldpc_code.json")
     out = Path(args.output)
     out.mkdir(parents=True, exist_ok=True)
-    plants = (("read_before_write", plant_read_before_write), ("four_cycle", plant_four_cycle),
-              ("late_output", plant_late_output))
+    plants = (("read_before_write", plant_read_before_write), ("read_one_cycle_early", plant_early_read),
+              ("four_cycle", plant_four_cycle), ("late_output", plant_late_output))
     for name, plant in plants:
         bad, where = plant(code)
         data = gen.describe(bad, gen.build_rom(bad))
