@@ -1,0 +1,166 @@
+module ldpc_posterior_store (
+  input  logic          clock,
+  input  logic          reset_n,
+  input  logic          test_enable,
+
+  input  logic          head_reserved,
+  input  logic [2:0]    head_bank,
+  input  logic          posterior_read,
+  input  logic [5:0]    posterior_address,
+
+  input  logic          w4_valid,
+  input  logic [2:0]    w4_bank,
+  input  logic [5:0]    w4_address,
+  input  logic [1023:0] w5_data,
+
+  input  logic          output_request,
+  input  logic [2:0]    output_bank,
+  input  logic [5:0]    output_address,
+  output logic          output_grant,
+
+  input  logic          window_access,
+  input  logic          window_write,
+  input  logic [2:0]    window_bank,
+  input  logic [5:0]    window_address,
+  input  logic [1023:0] window_write_data,
+  output logic          window_free,
+
+  output logic [255:0]  read_data [5][4],
+  output logic [1023:0] port_data
+);
+
+  // bank use by the R0 candidate and W5 first, then the output port, then the window port
+
+  logic [4:0] bank_busy;
+  logic [4:0] read_hit;
+  logic [4:0] write_back_hit;
+  logic [4:0] output_hit;
+  logic [4:0] window_hit;
+
+  always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      bank_busy[b] = (head_reserved && head_bank == 3'(b)) || (w4_valid && w4_bank == 3'(b));
+      read_hit[b] = posterior_read && head_bank == 3'(b);
+      write_back_hit[b] = w4_valid && w4_bank == 3'(b);
+    end
+  end
+
+  assign output_grant = output_request & ~bank_busy[output_bank];
+  // the ports share one read mux, so they never read in the same cycle
+  assign window_free = ~bank_busy[window_bank] & ~output_grant;
+
+  always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      output_hit[b] = output_grant && output_bank == 3'(b);
+      window_hit[b] = window_access && window_bank == 3'(b);
+    end
+  end
+
+  // macro inputs, one register set a macro
+
+  logic         enable [5][4];
+  logic         write_enable [5][4];
+  logic [5:0]   address [5][4];
+  logic         data_clock [5][4];
+  logic         data_load [5][4];
+
+  always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      for (int q = 0; q < 4; q++) begin
+        data_load[b][q] = write_back_hit[b] || (window_hit[b] && window_write);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      for (int b = 0; b < 5; b++) begin
+        for (int q = 0; q < 4; q++) begin
+          enable[b][q] <= 1'b0;
+          write_enable[b][q] <= 1'b0;
+        end
+      end
+    end else begin
+      for (int b = 0; b < 5; b++) begin
+        for (int q = 0; q < 4; q++) begin
+          enable[b][q] <= read_hit[b] || write_back_hit[b] || output_hit[b] || window_hit[b];
+          write_enable[b][q] <= data_load[b][q];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int b = 0; b < 5; b++) begin
+      for (int q = 0; q < 4; q++) begin
+        if (write_back_hit[b]) begin
+          address[b][q] <= w4_address;
+        end else if (head_reserved && head_bank == 3'(b)) begin
+          address[b][q] <= posterior_address;
+        end else if (output_hit[b]) begin
+          address[b][q] <= output_address;
+        end else begin
+          address[b][q] <= window_address;
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 5; b++) begin : g_bank
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      ldpc_clock_gate u_data_gate (
+        .clock      (clock),
+        .enable     (data_load[b][q]),
+        .reset      (~reset_n),
+        .test_enable(test_enable),
+        .gated_clock(data_clock[b][q])
+      );
+
+      logic [255:0] write_data;
+
+      always_ff @(posedge data_clock[b][q]) begin
+        if (write_back_hit[b]) begin
+          write_data <= w5_data[256*q +: 256];
+        end else begin
+          write_data <= window_write_data[256*q +: 256];
+        end
+      end
+
+      ldpc_sram_64x256 u_sram (
+        .clock       (clock),
+        .chip_enable (enable[b][q]),
+        .write_enable(write_enable[b][q]),
+        .address     (address[b][q]),
+        .write_data  (write_data),
+        .read_data   (read_data[b][q])
+      );
+    end
+  end
+
+  // read data of the output and window ports
+
+  logic [2:0] port_bank;
+  logic [2:0] port_data_bank;
+
+  always_ff @(posedge clock) begin
+    port_bank <= output_grant ? output_bank : window_bank;
+    port_data_bank <= port_bank;
+  end
+
+  always_comb begin
+    case (port_data_bank)
+      3'd0: port_data = {read_data[0][3], read_data[0][2], read_data[0][1], read_data[0][0]};
+      3'd1: port_data = {read_data[1][3], read_data[1][2], read_data[1][1], read_data[1][0]};
+      3'd2: port_data = {read_data[2][3], read_data[2][2], read_data[2][1], read_data[2][0]};
+      3'd3: port_data = {read_data[3][3], read_data[3][2], read_data[3][1], read_data[3][0]};
+      default: port_data = {read_data[4][3], read_data[4][2], read_data[4][1], read_data[4][0]};
+    endcase
+  end
+
+  // checks
+
+  read_not_written_bank: assert property (@(posedge clock) disable iff (!reset_n) !(posterior_read && w4_valid && head_bank == w4_bank));
+  ports_on_free_banks: assert property (@(posedge clock) disable iff (!reset_n) !(window_access && !window_free));
+  one_writer_a_bank: assert property (@(posedge clock) disable iff (!reset_n) !(window_access && window_write && w4_valid && window_bank == w4_bank));
+
+endmodule
