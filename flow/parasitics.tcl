@@ -1,0 +1,9 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops the drop analysis; these are the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Clock nets are estimated on M5, whose resistance is about a third of the kit's averaged clock value.
+set_wire_rc -clock -layer M5
