@@ -32,7 +32,7 @@ there are the planned ones, and the column is to be checked against the bench on
    * - drops
      - Testbench run. Each dropped-and-counted case and its counter.
    * - ordering
-     - Testbench run. The counterexamples of the Murphi models in ``ordering.rst``.
+     - Testbench run. The counterexamples of the Murphi models in the *Ordering protocol models*.
    * - four-state reset
      - Four-state simulation in which no control output is unknown after reset.
    * - scan shift

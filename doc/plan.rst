@@ -429,7 +429,7 @@ not) nor the bank that W5 writes, and the output port has priority. On a prior r
 the window port, then the first-pass writer.
 
 These rules are model-checked in Murphi before their RTL is written, with a message model and a cycle model of
-the pipeline. The models, their sizes, what they leave out and their results are in ``ordering.rst``, and each
+the pipeline. The models, their sizes, what they leave out and their results are in the *Ordering protocol models*, and each
 counterexample is a case of the ordering run of the testbench.
 
 

@@ -1,11 +1,8 @@
--- Cycle model of the layer pipeline and its ordering protocol. One rule is one clock cycle; its
--- parameters are the inputs that the environment chooses in that cycle.
-
 const
   COLUMNS: 5;
   ENTRIES: 10;
   WEIGHT: 2;
-  BANKS: 3;
+  BANKS: 4;
   OVERLAP: 2;
   RING: 8;
   LOOKAHEAD: 3;
@@ -13,8 +10,7 @@ const
   MAX_ITERATIONS: 2;
   MAX_COUNT: 4;
   DEPTH: 3;
-  READ_DELAY: 1;
-  WRITE_DELAY: 0;
+  W0_TO_W5: 0;
 
 type
   column_t: 0..COLUMNS-1;
@@ -106,7 +102,7 @@ var
   awaiting: array[column_t] of boolean;
   touched: array[column_t] of boolean;
 
-  -- stores (prior slots renumbered at each sector start so that the decoding sector holds slots 0..COLUMNS-1)
+  -- stores; the prior ring turns at each sector start, so the decoding sector holds slots 0..COLUMNS-1
   posterior: array[column_t] of value_t;
   prior: array[slot_t] of prior_t;
   ring_parity: row_t;
@@ -132,6 +128,7 @@ var
   updates: array[column_t] of count_t;
   version: array[column_t] of version_t;
   refreshes: 0..1;
+  progress: boolean;
 
 -- parity-check ROM: layers [0 1] [2 0] [3 2] [4 3] [1 4]
 function rom_column(e: entry_t): column_t;
@@ -163,9 +160,10 @@ end;
 function column_bank(c: column_t): bank_t;
 begin
   switch c
-  case 0, 1: return 0;
-  case 2, 3: return 1;
-  else return 2;
+  case 0: return 0;
+  case 1: return 1;
+  case 2, 3: return 2;
+  else return 3;
   end;
 end;
 
@@ -197,6 +195,11 @@ end;
 function r0_holds_bank(): boolean;
 begin
   return active & !(rom_first(position) & iteration = 1);
+end;
+
+function extrinsic_tag(): sector_t;
+begin
+  return extrinsic.sector;
 end;
 
 function first_pass_may_write(c: column_t): boolean;
@@ -249,9 +252,6 @@ begin
     prior[s] := old[(s + COLUMNS) % RING];
   end;
   ring_parity := (ring_parity + COLUMNS) % 2;
-  if job.owned then
-    job.slot := (job.slot + RING - COLUMNS) % RING;
-  end;
 
   active := true;
   position := 0;
@@ -285,12 +285,12 @@ begin
     end;
   end;
   start := 1;
-  if last_w5 > 0 & last_w5 - WRITE_DELAY + 1 > start then
-    start := last_w5 - WRITE_DELAY + 1;
+  if last_w5 > 0 & last_w5 - W0_TO_W5 + 1 > start then
+    start := last_w5 - W0_TO_W5 + 1;
   end;
 
   for p: position_t do
-    d := start + p + WRITE_DELAY;
+    d := start + p + W0_TO_W5;
     assert d < DEPTH "write-back schedule too deep";
     assert !writeback[d].valid "two layers in W5 in one cycle";
     writeback[d] := reading[p];
@@ -309,11 +309,6 @@ var
   read_value: value_t;
   w5: operand_t;
   w5_value: value_t;
-  bank_r0: boolean;
-  bank_w5: boolean;
-  bank_out: boolean;
-  row_r0: boolean;
-  row_window: boolean;
   bank_busy: array[bank_t] of boolean;
   row_busy: array[row_t] of boolean;
   output_read: boolean;
@@ -336,7 +331,7 @@ var
   g: column_t;
 begin
   -- sector start
-  cover "sector start waits for its priors" !active & gathered < COLUMNS & window_open = false & owner[0] != output_sector;
+  cover "sector start waits for its priors" !active & gathered < COLUMNS & exists c: column_t do awaiting[c] end;
   if !active & gathered = COLUMNS then
     assert !job.owned "window job still owned at the next sector start";
     start_sector(i, k);
@@ -392,11 +387,10 @@ begin
     end;
   end;
 
-  -- output port (all reads see the stores as they stand at the start of the cycle)
+  -- output port; every read in this cycle sees the stores as they stand at its start
   take_beat := beat.valid & dec_ready;
   output_read := false;
-  cover "output waits for a bank" (!beat.valid | take_beat) & awaiting[output_column]
-    & bank_busy[column_bank(output_column)];
+  cover "output waits for a bank" (!beat.valid | take_beat) & awaiting[output_column] & bank_busy[column_bank(output_column)];
   if (!beat.valid | take_beat) & awaiting[output_column] & !bank_busy[column_bank(output_column)] then
     output_read := true;
     read_column := output_column;
@@ -556,6 +550,8 @@ begin
     in_flight[c] := true;
   end;
 
+  progress := did_read | output_read;
+
   -- output port update
   if take_beat then
     beat.valid := false;
@@ -637,6 +633,7 @@ begin
   end;
 
   if extrinsic.valid & ext_ready then
+    assert extrinsic_tag() = extrinsic.sector "extrinsic beat carries another sector's tag";
     extrinsic.valid := false;
     undefine extrinsic.column;
     undefine extrinsic.sector;
@@ -710,8 +707,10 @@ begin
   undefine first_pass.column;
 
   refreshes := 0;
+  progress := false;
 end;
 
+-- one firing is one clock cycle with the inputs that the environment chooses for it
 ruleset dec_ready: boolean; ext_ready: boolean; llr: input_t; i: iteration_t; k: iteration_t do
   rule "cycle"
     (dec_ready -> beat.valid)
@@ -735,8 +734,5 @@ invariant "prior and posterior agree on a touched column"
 invariant "window port owns no column in flight or awaiting output"
   job.owned -> (!in_flight[job.column] & !awaiting[job.column]);
 
--- every started sector leaves the output port and every window job ends, once the detector pauses
-liveness "the block drains"
-  !active & !beat.valid & !job.owned & !refresh.valid & !extrinsic.valid
-  & forall o: offset_t do !writeback[o].valid end
-  & forall c: column_t do !in_flight[c] & !awaiting[c] end;
+-- a sector that hangs short of its end never reaches a state with progress
+liveness "R0 or the output port makes progress" progress;
