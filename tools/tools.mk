@@ -1,0 +1,77 @@
+LAYOUT_THREADS := 8
+TOOL_THREADS := 4
+
+SYNTH_VERSION = $(shell gatesyn --version)
+LAYOUT_VERSION = $(shell laypnr --version)
+
+# synthesis
+# The RTL is copied first, so that the reference of the equivalence check is read from the same text
+# as the netlist even when the sources move on in between.
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+define synthesize
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	start=$$(date +%s)
+	env DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RTL_FILES="$(SYNTH_RTL)" RTL_INCLUDES="$(RTL_INCLUDES)" MACROS="$(MACROS)" \
+	    SDC_FUNC=$(SDC_FUNC) THREADS=$(TOOL_THREADS) \
+	    gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	test -s $@
+	echo "synth $$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/wall_time.txt
+endef
+
+# layout step $(1), after step $(2) (empty for the first)
+define run_layout
+	rm -rf $(DESIGN_DIR)/$(1)
+	mkdir -p $(DESIGN_DIR)/$(1)/reports
+	start=$$(date +%s)
+	env DESIGN_NAME=$(DESIGN_NAME) DESIGN_DIR=$(DESIGN_DIR) NETLIST=$(NETLIST) \
+	    $(if $(2),IN=$(call step_base,$(2))) OUT=$(call step_base,$(1)) \
+	    REPORTS_DIR=$(DESIGN_DIR)/$(1)/reports SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	    THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TOOL_HOOKS=tools/hooks \
+	    laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(DESIGN_DIR)/$(1)/$(1).log \
+	    -metrics $(DESIGN_DIR)/$(1)/$(1).metrics.json $(FLOW_DIR)/$(1).tcl
+	test -s $(call step_base,$(1)).odb
+	test -s $(call step_base,$(1)).def
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(DESIGN_DIR)/$(1)/wall_time.txt
+endef
+
+# floorplan and scan targets on the placed database
+define run_floorplan_check
+	env DESIGN_NAME=$(DESIGN_NAME) DESIGN_DIR=$(DESIGN_DIR) NETLIST=$(NETLIST) \
+	    IN=$(PLACED) REPORTS_DIR=$(dir $(PLACED))reports \
+	    SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(dir $(PLACED))check_floorplan.log \
+	    $(FLOW_DIR)/check_floorplan.tcl
+endef
+
+# equivalence of the last netlist with the RTL
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real design
+# folder and reads everything from folders below it. scan_out leaves both designs, because the
+# RTL ties it low and the stitched netlist drives it from the chains.
+EQ_DIR = $(DESIGN_DIR)/eqcheck
+EQ_LIBS = $(foreach flavour,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+    INVBUF_$(flavour)_SS_nldm_220122.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+    AO_$(flavour)_SS_nldm_211120.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib)) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+define run_equivalence
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/reference $(EQ_DIR)/netlist
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	    --remove-port scan_out --threads $(TOOL_THREADS) --findings $(EQ_DIR)/reference/findings.txt \
+	    -o $(EQ_DIR)/reference/$(DESIGN_NAME).v $(SYNTH_RTL) 2>&1 | tee $(EQ_DIR)/reference.log
+	tclsh tools/eqcheck_job.tcl -design $(DESIGN_NAME) -netlist $(EQ_NETLIST) -dir $(EQ_DIR) \
+	    -hints $(SYNTH_DIR)/stages -threads $(TOOL_THREADS) -clocks "$(CLOCKS)" -constants "scan_en 0" \
+	    -libs "$(EQ_LIBS)"
+	start=$$(date +%s)
+	(cd "$$(realpath $(DESIGN_DIR))" && eqcheck --config eqcheck/job.yaml)
+	echo "eqcheck $$(( $$(date +%s) - start )) s" > $(EQ_DIR)/wall_time.txt
+endef
+
+# testbench
+define run_bench
+	tclsh tools/bench.tcl $(DESIGN_DIR)/bench $(TOOL_THREADS)
+endef
