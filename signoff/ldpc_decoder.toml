@@ -9,6 +9,13 @@ gds = "build/ldpc_decoder/final/ldpc_decoder.gds"
 [timing]
 max_slew_ns = 0.120
 
+# scan ports in the functional mode: the chains are held by scan_en low, and the shift budget of 30% applies
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

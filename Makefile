@@ -1,0 +1,134 @@
+DESIGN_NAME := ldpc_decoder
+DESIGN_DIR := build/$(DESIGN_NAME)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_DIR ?= flow
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+CLOCKS := clk apb_clk
+MACROS := fakeram7_64x256 fakeram_256x128 fakeram7_256x256
+
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]] or []))' $(1) 2>/dev/null)
+RTL_FILES := $(call design_field,files)
+RTL_INCLUDES := $(call design_field,inc)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.ONESHELL:
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan place cts route finish equivalence early bench model check_floorplan check_timing ci
+
+include tools/tools.mk
+
+STAMP_DIR := $(DESIGN_DIR)/stamps
+
+# content stamps
+# A stamp holds the settings and the sha256 of every input, and is rewritten only when that text
+# changes, so make redoes a stage for new content and never for a new date.
+define update_stamp
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(1); sha256sum $(2); } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_DIR := $(DESIGN_DIR)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(STAMP_DIR)/synth: FORCE
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(call update_stamp,"$(SYNTH_VERSION)" "$(MACROS)" "$(RTL_INCLUDES)",$(RTL_FILES) tools/synth.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl)
+
+$(NETLIST): $(STAMP_DIR)/synth
+	$(synthesize)
+
+synth: $(NETLIST)
+
+# layout
+STAGES := floorplan place cts route finish
+STEPS_floorplan := floorplan scan_swap pdn
+STEPS_place := place
+STEPS_cts := cts
+STEPS_route := route
+STEPS_finish := finish
+LAYOUT_STEPS := $(foreach stage,$(STAGES),$(STEPS_$(stage)))
+
+step_base = $(DESIGN_DIR)/$(1)/$(DESIGN_NAME)
+step_input = $(if $(2),$(call step_base,$(2)).odb,$(NETLIST))
+FLOW_SHARED = $(filter-out $(LAYOUT_STEPS:%=$(FLOW_DIR)/%.tcl) $(FLOW_DIR)/check_%,$(wildcard $(FLOW_DIR)/*))
+
+# step $(1) after step $(2)
+define layout_step
+$(STAMP_DIR)/$(1): $(call step_input,$(1),$(2)) FORCE
+	$$(call update_stamp,"$$(LAYOUT_VERSION)" "$(FLOW_DIR)" "$(PLATFORM_DIR)" "$(LAYOUT_THREADS)",$(call step_input,$(1),$(2)) $(FLOW_DIR)/$(1).tcl $$(FLOW_SHARED) $$(wildcard tools/hooks/$(1).tcl) $(SDC_FUNC) $(SDC_SHIFT))
+
+$(call step_base,$(1)).odb: $(STAMP_DIR)/$(1)
+	$$(call run_layout,$(1),$(2))
+
+$(call step_base,$(1)).def $(call step_base,$(1)).v: $(call step_base,$(1)).odb
+	test -s $$@
+endef
+previous :=
+$(foreach step,$(LAYOUT_STEPS),$(eval $(call layout_step,$(step),$(previous)))$(eval previous := $(step)))
+
+$(foreach stage,$(STAGES),$(eval $(stage): $(call step_base,$(lastword $(STEPS_$(stage)))).odb))
+
+# The flow runs as far as the scripts reach: a stage counts once each of its steps has a script.
+stage_ready = $(if $(filter-out $(wildcard $(FLOW_DIR)/*.tcl),$(STEPS_$(1):%=$(FLOW_DIR)/%.tcl)),,$(1))
+LAST_STAGE = $(lastword $(foreach stage,$(STAGES),$(call stage_ready,$(stage))))
+LAST_STEP = $(lastword $(STEPS_$(LAST_STAGE)))
+PLACED = $(call step_base,$(lastword $(STEPS_place)))
+EQ_NETLIST = $(if $(filter floorplan,$(LAST_STAGE)),$(NETLIST),$(call step_base,$(LAST_STEP)).v)
+
+# checks
+# Negative slack or unconstrained endpoints after a step fail unless signoff/pending lists the
+# key flow_STEP_setup, flow_STEP_hold or flow_STEP_unconstrained.
+check_timing: $(call step_base,$(LAST_STEP)).odb
+	@report=$(DESIGN_DIR)/$(LAST_STEP)/reports/timing.txt
+	test -s $$report || { echo "$$report is missing"; exit 1; }
+	status=0
+	for item in setup_slack_ps hold_slack_ps unconstrained_endpoints; do
+	    value=$$(awk -v item=$$item '$$1 == item { value = $$2 } END { print value }' $$report)
+	    key=flow_$(LAST_STEP)_$${item%%_*}
+	    if [ -z "$$value" ]; then echo "$$report gives no $$item"; status=1; continue; fi
+	    if awk -v value=$$value -v item=$$item 'BEGIN { exit !(item ~ /slack/ ? value < 0 : value > 0) }'; then
+	        if grep -qs "^$$key[[:space:]]" signoff/pending; then
+	            echo "$$key $$value (listed in signoff/pending)"
+	        else
+	            echo "$$key $$value, not listed in signoff/pending"; status=1
+	        fi
+	    else
+	        echo "$$key $$value"
+	    fi
+	done
+	exit $$status
+
+check_floorplan: $(PLACED).odb
+	$(run_floorplan_check)
+
+equivalence: $(EQ_NETLIST)
+	$(run_equivalence)
+
+early: $(PLACED).def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
+
+bench:
+	$(run_bench)
+
+model:
+	model/murphi/run.sh
+
+# continuous integration
+# Every check runs even when an earlier one failed, but nothing after a failed flow stage. The
+# equivalence check and the early sign-off run side by side, because each takes minutes.
+ci:
+	status=0
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants || status=1
+	$(MAKE) --no-print-directory $(LAST_STAGE) || exit 1
+	for check in $(if $(filter floorplan,$(LAST_STAGE)),,check_timing) check_floorplan; do
+	    $(MAKE) --no-print-directory $$check || { echo "ci: $$check failed"; status=1; }
+	done
+	$(MAKE) --no-print-directory -j 2 -k --output-sync=target equivalence early || { echo "ci: equivalence or early failed"; status=1; }
+	exit $$status
