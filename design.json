@@ -69,7 +69,7 @@
       "tests/cases",
       "code/ldpc_code.json"
     ],
-    "seconds": 20,
+    "seconds": 31,
     "plusargs": [
       "+test=workload",
       "+test=exact +case=zero_2it",
@@ -81,7 +81,8 @@
       "+test=reset",
       "+test=registers",
       "+test=drops",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=protocol"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1211,6 +1211,742 @@ module ldpc_decoder_tb;
     wait_sectors(7);
   endtask
 
+  // cases of the ordering protocol models, each after a reset and with its own time limit
+  string protocol_part;
+  int protocol_errors;
+
+  function automatic int read_entry(int column, int read);
+    int found;
+    found = 0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (entry_column[e] == column) begin
+        found++;
+        if (found == read)
+          return e;
+      end
+    return -1;
+  endfunction
+
+  // W5 of the first write-back of a last touch in the last iteration, in cycles after the sector's first R0,
+  // with the elastic write-back start and no stalls
+  function automatic longint earliest_final_write(int iterations);
+    int last_entry[COLUMNS];
+    int first;
+    int width;
+    longint layer_start;
+    longint writeback;
+    longint last_operand_read;
+    longint earliest;
+
+    for (int e = 0; e < ENTRIES; e++)
+      last_entry[entry_column[e]] = e;
+    last_operand_read = -1000;
+    earliest = -1;
+    for (int iteration = 1; iteration <= iterations; iteration++) begin
+      first = 0;
+      while (first < ENTRIES) begin
+        width = 1;
+        while (first + width < ENTRIES && entry_layer[first + width] == entry_layer[first])
+          width++;
+        layer_start = longint'(iteration - 1) * ENTRIES + first;
+        writeback = layer_start + width + 6;
+        if (writeback < last_operand_read + 1)
+          writeback = last_operand_read + 1;
+        last_operand_read = writeback + width - 1;
+        if (iteration == iterations)
+          for (int k = 0; k < width; k++)
+            if (last_entry[entry_column[first + k]] == first + k && (earliest < 0 || writeback + k + 5 < earliest))
+              earliest = writeback + k + 5;
+        first += width;
+      end
+    end
+    return earliest;
+  endfunction
+
+  // the first R0 of a sector comes after its last first-pass beat and before its first extrinsic beat
+  function automatic longint start_earliest(sector_record s);
+    return s.last_first_pass_cycle + 1;
+  endfunction
+
+  function automatic longint start_latest(sector_record s);
+    return s.first_extrinsic_cycle - 1;
+  endfunction
+
+  function automatic void report_stuck(string label);
+    sector_record s;
+    string where;
+    int waiting;
+    where = "no sector expected";
+    if (board.live.size() > 0) begin
+      s = board.live[0];
+      where = $sformatf("%s has sent %0d of 288 columns", s.label, s.output_count);
+      if (s.output_count > 0)
+        where = $sformatf("%s, the last at cycle %0d", where, s.output_cycle[s.output_count - 1]);
+    end
+    waiting = detector.first_pass_queue.size();
+    if (detector.current != null)
+      waiting++;
+    fail($sformatf("%s (cycle %0d): %s, dec_valid %b dec_ready %b, det_llr_ready %b with %0d first-pass beats waiting, det_ext_valid %b",
+                   label, cycle, where, dec_valid, dec_ready, det_llr_ready, waiting, det_ext_valid));
+  endfunction
+
+  task automatic begin_case(string label);
+    checks_armed = 0;
+    #(clk_period * 0.3);
+    dec_ready_percent = 100;
+    dec_hold_until = 0;
+    ext_ready_percent = 100;
+    ext_hold_until = 0;
+    reset_both();
+    protocol_errors = error_count;
+    note({"case ", label});
+  endtask
+
+  function automatic void end_case(string label);
+    note($sformatf("case %s: %0d errors", label, error_count - protocol_errors));
+  endfunction
+
+  task automatic finish_sectors(int count, longint deadline, string label, output bit finished);
+    while (board.sectors_done < count && cycle < deadline)
+      @(posedge clk);
+    finished = board.sectors_done >= count;
+    if (!finished)
+      report_stuck($sformatf("%s: %0d of %0d sectors out", label, board.sectors_done, count));
+  endtask
+
+  task automatic wait_start(sector_record s, longint deadline, string label, output bit started);
+    while (s.first_extrinsic_cycle < 0 && cycle < deadline)
+      @(posedge clk);
+    started = s.first_extrinsic_cycle >= 0;
+    if (!started)
+      report_stuck($sformatf("%s: no extrinsic beat of %s", label, s.label));
+  endtask
+
+  task automatic wait_refresh(int beats, longint deadline, string label, output bit taken);
+    while (detector.accepted_refresh < beats && cycle < deadline)
+      @(posedge clk);
+    taken = detector.accepted_refresh >= beats;
+    if (!taken)
+      report_stuck($sformatf("%s: refresh beats not taken", label));
+  endtask
+
+  function automatic void send_columns(sector_record s, int first, int last, longint release_cycle);
+    for (int b = 4 * first; b < 4 * last + 4; b++)
+      detector.first_pass_beat(s, s.beats[b], b / 4, b % 4, s.tag, release_cycle, 0);
+  endfunction
+
+  // the last quarter completes the gather at the given cycle when det_llr_ready is high then
+  function automatic void split_refresh(sector_record s, int column, logic [191:0] data[4], longint first_release,
+                                        longint complete);
+    for (int q = 0; q < 3; q++)
+      detector.refresh_beat(data[q], column, q, s.tag, first_release);
+    detector.refresh_beat(data[3], column, 3, s.tag, complete - 1);
+  endfunction
+
+  function automatic void column_beats(sector_record s, int column, output logic [191:0] data[4]);
+    for (int q = 0; q < 4; q++)
+      data[q] = s.beats[4*column + q];
+  endfunction
+
+  // first-pass columns one at a time, so that the link is quiet from the given cycle on
+  task automatic feed_columns(sector_record s, int first, longint quiet_from, output int next);
+    next = first;
+    while (next < COLUMNS && cycle < quiet_from - 16) begin
+      if (detector.first_pass_queue.size() == 0 && detector.current == null) begin
+        send_columns(s, next, next, 0);
+        next++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // no layer read holds the column and it awaits no output while R0 is between entries low and high of the last
+  // iteration (in flight up to 60 entries after a read, in the look-ahead from 32 entries before it)
+  function automatic bit column_free(int column, int low, int high);
+    int entry;
+    for (int read = 1; read <= 4; read++) begin
+      entry = read_entry(column, read);
+      if (entry >= 0 && entry - 32 <= high && entry + 60 >= low)
+        return 0;
+      if (read == 4 && entry + 53 <= high)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic outcome refresh_outcome(sector_record s, int column, int gap, logic [191:0] data[4]);
+    decoder model;
+    model = new;
+    if (gap < 0)
+      return model.run(s.beats, s.iterations, s.offset, "refresh dropped");
+    model.set_refresh(column, gap, data);
+    return model.run(s.beats, s.iterations, s.offset, $sformatf("refresh after update %0d", gap));
+  endfunction
+
+  function automatic bit same_decision(outcome a, outcome b);
+    for (int c = 0; c < COLUMNS; c++)
+      if (a.decision[c] !== b.decision[c])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit observed_is(sector_record s, outcome expected);
+    for (int c = 0; c < COLUMNS; c++)
+      if (s.observed.decision[c] !== expected.decision[c])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string matched_options(sector_record s);
+    string text;
+    text = "";
+    foreach (s.options[i])
+      if (s.option_alive[i])
+        text = text == "" ? s.options[i].label : {text, ", ", s.options[i].label};
+    return text == "" ? "nothing" : text;
+  endfunction
+
+  // hand-over: a stalled first touch that reads the prior must not hold the bank the output port needs
+  task automatic protocol_handover();
+    case_vectors vectors;
+    sector_record first;
+    sector_record second;
+    longint deadline;
+    longint resume;
+    bit ok;
+
+    vectors = load_case("noisy_8it");
+    if (vectors == null)
+      return;
+    begin_case("hand-over: reset settings, dec_ready low from the first dec_valid to 200 cycles into the next sector");
+    dec_hold_until = cycle + 4 * SECTOR_CYCLES;
+    first = new_sector(vectors, 0, ", output held over the hand-over");
+    second = new_sector(vectors, 1, ", starts while the output is held");
+    prediction.expect_vectors(first, vectors, 0);
+    prediction.expect_vectors(second, vectors, 1);
+    board.launch(first);
+    board.launch(second);
+    detector.sector(first);
+    detector.sector(second);
+
+    deadline = cycle + 3 * SECTOR_CYCLES;
+    wait_start(first, cycle + 4 * ITERATION_CYCLES, "hand-over", ok);
+    if (!ok)
+      return;
+    while (dec_valid !== 1'b1 && cycle < deadline)
+      @(posedge clk);
+    note($sformatf("hand-over: first dec_valid at cycle %0d with dec_ready %b", cycle, dec_ready));
+
+    // the second sector is complete before the first one's last R0, so it starts in the next cycle; its
+    // extrinsic walk may wait for the held output and does not show the start
+    if (second.first_pass_accepted < BEATS || second.last_first_pass_cycle >= start_earliest(first) + SECTOR_CYCLES - 1)
+      fail($sformatf("hand-over: %s was not complete before the last R0 of %s, so the case does not apply",
+                     second.label, first.label));
+    resume = start_latest(first) + SECTOR_CYCLES + 200;
+    dec_hold_until = resume;
+    note($sformatf("hand-over: %s starts at cycles %0d to %0d, dec_ready low until cycle %0d", second.label,
+                   start_earliest(first) + SECTOR_CYCLES, start_latest(first) + SECTOR_CYCLES, resume));
+    while (first.output_count < COLUMNS && cycle < resume + 1000)
+      @(posedge clk);
+    if (first.output_count < COLUMNS) begin
+      report_stuck($sformatf("hand-over: the output did not resume after dec_ready rose at cycle %0d", resume));
+      end_case("hand-over");
+      return;
+    end
+    note($sformatf("hand-over: the held sector left by cycle %0d, the first extrinsic beat of %s at cycle %0d", cycle,
+                   second.label, second.first_extrinsic_cycle));
+    finish_sectors(2, resume + SECTOR_CYCLES + 3000, "hand-over", ok);
+    end_case("hand-over");
+  endtask
+
+  // early close: the window closes at the sector's first final write, so a refresh after a dec beat is dropped
+  task automatic protocol_early_close(string name);
+    case_vectors vectors;
+    sector_record decoding;
+    sector_record following;
+    logic [191:0] fresh[4];
+    logic [31:0] value;
+    longint deadline;
+    longint last_read;
+    int taken;
+    int late;
+    int column;
+    bit ok;
+
+    vectors = load_case(name);
+    if (vectors == null)
+      return;
+    begin_case($sformatf("early close: %0d iterations, K 2, refresh of column 0 after its dec beat", vectors.iterations));
+    write_config(vectors.iterations, 2, vectors.offset);
+    decoding = new_sector(vectors, 0, ", refresh of column 0 after its dec beat");
+    following = new_sector(vectors, 1 % vectors.sectors, ", next sector");
+    prediction.expect_vectors(decoding, vectors, 0);
+    prediction.expect_vectors(following, vectors, 1 % vectors.sectors);
+    board.launch(decoding);
+    board.launch(following);
+    detector.sector(decoding);
+    deadline = cycle + longint'(3 * vectors.iterations + 6) * ITERATION_CYCLES;
+    wait_start(decoding, cycle + 4 * ITERATION_CYCLES, "early close", ok);
+    if (!ok)
+      return;
+
+    // the next sector's columns 224 to 287 come after the refresh, so they cannot hold det_llr_ready low before it
+    send_columns(following, 0, 223, 0);
+    while (decoding.output_count < 1 && cycle < deadline)
+      @(posedge clk);
+    column_maker::random(fresh);
+    taken = detector.accepted_refresh;
+    detector.changed_refresh(decoding, 0, fresh);
+    send_columns(following, 224, COLUMNS - 1, cycle + 12);
+    wait_refresh(taken + 4, cycle + 200, "early close", ok);
+    if (!ok)
+      return;
+    last_read = start_earliest(decoding) + longint'(vectors.iterations) * ITERATION_CYCLES - 1;
+    note($sformatf("early close: column 0 left on dec at cycle %0d, its refresh was taken by cycle %0d, the last R0 is at cycle %0d or later",
+                   decoding.output_cycle[0], detector.last_refresh_cycle, last_read));
+    if (detector.last_refresh_cycle >= last_read)
+      fail("early close: the refresh came after the last R0, so the case does not apply");
+
+    finish_sectors(2, deadline, "early close", ok);
+    settle_status();
+    apb_read(DROP_REFRESH_ADDRESS, value);
+    if (value !== 32'd4)
+      fail($sformatf("early close: DROP_REFRESH reads %0d, expected 4: the refresh of column 0 (beats at cycles %0d to %0d) came after column 0 left on dec at cycle %0d, so the window was closed",
+                     value, detector.last_refresh_cycle - 3, detector.last_refresh_cycle, decoding.output_cycle[0]));
+
+    // no extrinsic column may leave after its dec beat
+    late = 0;
+    foreach (decoding.extrinsic_column[i]) begin
+      column = decoding.extrinsic_column[i];
+      if (column < decoding.output_count && decoding.extrinsic_start_cycle[i] > decoding.output_cycle[column]) begin
+        late++;
+        if (late <= 3)
+          fail($sformatf("early close: extrinsic beat of column %0d of %s at cycle %0d, after its dec beat at cycle %0d",
+                         column, decoding.label, decoding.extrinsic_start_cycle[i], decoding.output_cycle[column]));
+      end
+    end
+    if (late > 3)
+      fail($sformatf("early close: %0d extrinsic columns of %s in all left after their dec beat (the first dec beat at cycle %0d, the last extrinsic beat at cycle %0d)",
+                     late, decoding.label, decoding.output_cycle[0], decoding.last_extrinsic_cycle));
+    end_case("early close");
+  endtask
+
+  // extrinsic tag: beats held across the next sector start keep the tag of the sector that was read
+  task automatic protocol_extrinsic_tag();
+    case_vectors vectors;
+    sector_record earlier;
+    sector_record later;
+    longint hold_from;
+    longint hold_to;
+    longint latency;
+    longint first_seen;
+    int tag;
+    int column;
+    int quarter;
+    bit ok;
+
+    vectors = load_case("zero_2it");
+    if (vectors == null)
+      return;
+    begin_case("extrinsic tag: 2 iterations, K 1, det_ext_ready low over the next sector start");
+    write_config(2, 1, vectors.offset);
+    earlier = new_sector(vectors, 0, ", extrinsic beats held over the next start");
+    later = new_sector(vectors, 1, ", starts while beats of the earlier sector wait");
+    prediction.expect_vectors(earlier, vectors, 0);
+    prediction.expect_vectors(later, vectors, 1);
+    board.launch(earlier);
+    board.launch(later);
+    detector.sector(earlier);
+    wait_start(earlier, cycle + 4 * ITERATION_CYCLES, "extrinsic tag", ok);
+    if (!ok)
+      return;
+    detector.sector(later);
+
+    hold_from = start_earliest(earlier) + ITERATION_CYCLES - 1 - 100;
+    while (cycle < hold_from - 1)
+      @(posedge clk);
+    ext_hold_until = cycle + 10 * ITERATION_CYCLES;
+    while (later.first_pass_accepted < BEATS && cycle < hold_from + 4 * ITERATION_CYCLES)
+      @(posedge clk);
+
+    // the later sector starts after the earlier one's last R0, and after its last first-pass beat with the delay
+    // seen at the earlier start
+    latency = earlier.first_extrinsic_cycle - earlier.last_first_pass_cycle;
+    hold_to = start_latest(earlier) + 2 * ITERATION_CYCLES;
+    if (later.last_first_pass_cycle + latency > hold_to)
+      hold_to = later.last_first_pass_cycle + latency;
+    hold_to += 50;
+    ext_hold_until = hold_to;
+    while (cycle < hold_to - 1)
+      @(posedge clk);
+
+    first_seen = -1;
+    while (first_seen < 0 && cycle < hold_to + 300) begin
+      @(posedge clk);
+      if (det_ext_valid === 1'b1 && det_ext_ready === 1'b1) begin
+        first_seen = cycle;
+        tag = int'(det_ext_sector);
+        column = int'(det_ext_column);
+        quarter = int'(det_ext_quarter);
+      end
+    end
+    if (first_seen < 0)
+      report_stuck("extrinsic tag: no extrinsic beat after det_ext_ready rose");
+    else if (tag != earlier.tag)
+      fail($sformatf("extrinsic tag: the first beat after the hold (cycle %0d, column %0d quarter %0d) is tagged %0d, expected %0d of %s, whose window closed before cycle %0d",
+                     first_seen, column, quarter, tag, earlier.tag, earlier.label, start_latest(earlier) + ITERATION_CYCLES));
+    else
+      note($sformatf("extrinsic tag: det_ext_ready low from cycle %0d to %0d, the later sector complete at cycle %0d, the held beat of column %0d quarter %0d left at cycle %0d with tag %0d",
+                     hold_from, hold_to, later.last_first_pass_cycle, column, quarter, first_seen, tag));
+    finish_sectors(2, hold_to + 3 * ITERATION_CYCLES, "extrinsic tag", ok);
+    end_case("extrinsic tag");
+  endtask
+
+  // slots: those of columns 0 to 63 free only after the close and the end of the window port's job.
+  // A refresh of a column that is free at the close and the next sector's column that shares its slot complete
+  // their gathers over offsets that cover the unseen cycle of the close. While a refresh job runs or a gathered
+  // column waits for its slot, det_llr_ready stays low, so the second of the two gathers can end after the close.
+  task automatic protocol_slots();
+    case_vectors vectors;
+    sector_record s[5];
+    logic [191:0] data[4];
+    logic [31:0] value;
+    longint final_write;
+    longint close;
+    longint complete;
+    int shift[4];
+    longint arrivals[$];
+    int free_columns[$];
+    int busy_columns[$];
+    int probe;
+    int next;
+    int entry;
+    bit ok;
+
+    vectors = load_case("noisy_8it");
+    if (vectors == null)
+      return;
+    begin_case("slots: 2 iterations, K 2, refreshes of columns 0 to 7 over the close, next first pass at full rate");
+    write_config(2, 2, vectors.offset);
+    final_write = earliest_final_write(2);
+    entry = int'(final_write) - ENTRIES;
+    for (int column = 0; column < 8; column++)
+      if (column_free(column, entry - 90, entry + 15))
+        free_columns.push_back(column);
+      else
+        busy_columns.push_back(column);
+    if (free_columns.size() == 0) begin
+      fail("slots: none of the columns 0 to 7 is free at the close");
+      return;
+    end
+    shift = '{-14, -10, -6, -2};
+    for (int n = 0; n < 5; n++) begin
+      s[n] = new_sector(vectors, n % vectors.sectors,
+                        n < 4 ? $sformatf(", refresh of column %0d and column %0d of the next sector %0d cycles from the close",
+                                          free_columns[n % free_columns.size()], 224 + free_columns[n % free_columns.size()],
+                                          shift[n])
+                              : string'(", after the last close"));
+      prediction.expect_model(s[n], "model of 2 iterations");
+      board.launch(s[n]);
+    end
+    detector.sector(s[0]);
+
+    // every refresh carries the sector's own LLRs, so only a slot taken too early can change a decoded sector
+    for (int n = 0; n < 4; n++) begin
+      wait_start(s[n], cycle + 4 * ITERATION_CYCLES, "slots", ok);
+      if (!ok)
+        return;
+      close = start_latest(s[n]) + final_write;
+      probe = free_columns[n % free_columns.size()];
+      detector.refresh_complete.delete();
+      detector.first_pass_complete.delete();
+      complete = close - 100;
+      foreach (free_columns[i])
+        if (free_columns[i] != probe) begin
+          column_beats(s[n], free_columns[i], data);
+          split_refresh(s[n], free_columns[i], data, close - 130, complete);
+          complete += 25;
+        end
+      column_beats(s[n], probe, data);
+      split_refresh(s[n], probe, data, close - 50, close - 2 + shift[n]);
+      foreach (busy_columns[i])
+        detector.refresh(s[n], busy_columns[i], close + 10 + shift[n] + 8 * i);
+
+      feed_columns(s[n + 1], 0, close - 140, next);
+      for (int q = 0; q < 4; q++)
+        detector.first_pass_beat(s[n + 1], s[n + 1].beats[4 * (224 + probe) + q], 224 + probe, q, s[n + 1].tag,
+                                 q < 3 ? close - 50 : close - 2 + shift[n], 0);
+      for (int column = next; column < COLUMNS; column++)
+        if (column != 224 + probe)
+          send_columns(s[n + 1], column, column, close + 10 + shift[n]);
+      while (!(detector.first_pass_complete.exists(224 + probe) && detector.refresh_complete.exists(probe))
+             && cycle < close + 3 * ITERATION_CYCLES)
+        @(posedge clk);
+      arrivals.push_back(detector.refresh_complete.exists(probe) ? detector.refresh_complete[probe] : longint'(-1));
+      arrivals.push_back(detector.first_pass_complete.exists(224 + probe) ? detector.first_pass_complete[224 + probe]
+                                                                          : longint'(-1));
+    end
+    finish_sectors(5, cycle + 6 * ITERATION_CYCLES, "slots", ok);
+    for (int n = 0; n < 4; n++) begin
+      probe = free_columns[n % free_columns.size()];
+      note($sformatf("slots: %s: refresh of column %0d complete at cycle %0d, column %0d of the next sector at cycle %0d, first final write at cycles %0d to %0d",
+                     s[n].label, probe, arrivals[2*n], 224 + probe, arrivals[2*n + 1],
+                     start_earliest(s[n]) + final_write, start_latest(s[n]) + final_write));
+    end
+    settle_status();
+    apb_read(DROP_REFRESH_ADDRESS, value);
+    note($sformatf("slots: %0d refresh beats taken, DROP_REFRESH %0d", detector.accepted_refresh, value));
+    end_case("slots");
+  endtask
+
+  // a read of a column whose previous write-back ends long before the look-ahead reaches it, and refresh data whose
+  // landing before that read decodes unlike every later landing and unlike its loss
+  function automatic bit choose_lookahead_target(sector_record s, int first_column, bit boundary, output int column,
+                                                 output int read, output logic [191:0] data[4],
+                                                 output outcome forbidden);
+    logic [191:0] original[4];
+    outcome dropped;
+    outcome later[$];
+    int tries;
+    int previous;
+    int entry;
+    bit distinct;
+
+    dropped = refresh_outcome(s, 0, -1, data);
+    tries = 0;
+    for (int k = 0; k < COLUMNS && tries < 12; k++) begin
+      column = (first_column + k) % COLUMNS;
+      for (read = 2; read <= 4; read++) begin
+        previous = read_entry(column, read - 1);
+        entry = read_entry(column, read);
+        if (entry - previous < 110 || entry < 150 || entry > 380)
+          continue;
+        tries++;
+        for (int q = 0; q < 4; q++)
+          original[q] = s.beats[4*column + q];
+        column_maker::opposite(original, data);
+        forbidden = refresh_outcome(s, column, read - 1, data);
+        distinct = !same_decision(forbidden, dropped);
+        later.delete();
+        for (int gap = read; gap <= 4 && distinct; gap++) begin
+          later.push_back(refresh_outcome(s, column, gap, data));
+          distinct = !same_decision(forbidden, later[$]);
+        end
+        if (!distinct)
+          continue;
+        if (!boundary)
+          s.add_option(forbidden);
+        foreach (later[i])
+          s.add_option(later[i]);
+        s.add_option(dropped);
+        s.changed_column = column;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // look-ahead: a refresh of a column at most 31 entries ahead of R0 lands after that read, or is lost.
+  // At the ports the first R0 is known only between the last first-pass beat and the first extrinsic beat, and the
+  // cycle in which the window port decides on a gathered refresh is not seen at all. The refresh is timed for the
+  // latest start, so the column is at most 31 entries ahead in the first cycle that can act on it. Whether ownership
+  // at exactly 32 entries is taken, and whether a fault of one entry is caught, depends on those unseen cycles.
+  task automatic protocol_lookahead();
+    case_vectors vectors;
+    sector_record s[3];
+    logic [191:0] data[4];
+    outcome forbidden;
+    int column[3];
+    int read;
+    int entry;
+    int margin;
+    int taken;
+    longint target;
+    longint ahead;
+    bit ok;
+
+    vectors = load_case("noisy_1it");
+    if (vectors == null)
+      return;
+    begin_case("look-ahead: a changed refresh timed 31 entries ahead of its column's read");
+    write_config(vectors.iterations, vectors.window, vectors.offset);
+    for (int k = 0; k < vectors.sectors; k++)
+      prediction.check_model(vectors, k);
+    for (int n = 0; n < 3; n++) begin
+      margin = n == 2 ? 40 : 0;
+      s[n] = new_sector(vectors, n % vectors.sectors, margin == 0 ? ", refresh at the look-ahead boundary"
+                                                                  : ", refresh 40 entries before the boundary");
+      if (!choose_lookahead_target(s[n], random_range(64, COLUMNS - 1), margin == 0, column[n], read, data, forbidden)) begin
+        fail("look-ahead: no column found whose refresh before a read decodes unlike every later landing");
+        return;
+      end
+      entry = read_entry(column[n], read);
+      board.launch(s[n]);
+      detector.sector(s[n], 0, 0, n);
+      wait_start(s[n], cycle + 4 * ITERATION_CYCLES, "look-ahead", ok);
+      if (!ok)
+        return;
+      target = start_latest(s[n]) + entry - 32 - margin;
+      taken = detector.accepted_refresh;
+      split_refresh(s[n], column[n], data, target - 40, target);
+      wait_refresh(taken + 4, target + 200, "look-ahead", ok);
+      if (!ok)
+        return;
+      ahead = start_latest(s[n]) + entry - detector.last_refresh_cycle - 1;
+      note($sformatf("look-ahead: %s started at cycles %0d to %0d, refresh of column %0d complete at cycle %0d, its read %0d at entry %0d at most %0d entries ahead",
+                     s[n].label, start_earliest(s[n]), start_latest(s[n]), column[n], detector.last_refresh_cycle, read,
+                     entry, ahead));
+      if (margin == 0 && ahead > 31)
+        fail($sformatf("look-ahead: the refresh of column %0d came %0d entries ahead, not at the boundary", column[n], ahead));
+      finish_sectors(n + 1, cycle + 3 * ITERATION_CYCLES, "look-ahead", ok);
+      if (!ok)
+        return;
+      if (margin == 0 && observed_is(s[n], forbidden))
+        fail($sformatf("look-ahead: the refresh of column %0d landed before its read at entry %0d, which was at most %0d entries ahead of R0 when the refresh was complete",
+                       column[n], entry, ahead));
+      note($sformatf("look-ahead: %s decoded as %s", s[n].label, matched_options(s[n])));
+    end
+    end_case("look-ahead");
+  endtask
+
+  // close drop: a refresh whose gather completes in the cycle of the close is dropped and counted, and
+  // det_llr_ready stays free for the next sector. The close is known at the ports only within the start window of
+  // the sector, so the last quarter is moved by bisection to the last cycle in which the block still gathers it,
+  // which is taken as the cycle of the close, and then sent there once more.
+  task automatic protocol_close_drop();
+    case_vectors vectors;
+    sector_record s[6];
+    logic [191:0] original[4];
+    logic [191:0] data[5][4];
+    logic [31:0] value;
+    logic [31:0] counted;
+    longint close[5];
+    longint arrival[5];
+    int offset[5];
+    int dropped[5];
+    int low;
+    int high;
+    int column;
+    int next;
+    int taken;
+    bit telling[5];
+    bit ok;
+
+    vectors = load_case("noisy_8it");
+    if (vectors == null)
+      return;
+    begin_case("close drop: 2 iterations, K 1, last refresh quarter moved over the close");
+    write_config(2, 1, vectors.offset);
+    column = -1;
+    for (int k = 0; k < COLUMNS - 64 && column < 0; k++)
+      if (read_entry(64 + (k + 37 * seed) % (COLUMNS - 64), 4) <= 1020)
+        column = 64 + (k + 37 * seed) % (COLUMNS - 64);
+    for (int n = 0; n < 6; n++) begin
+      s[n] = new_sector(vectors, n % vectors.sectors,
+                        n < 5 ? $sformatf(", refresh of column %0d over the close", column)
+                              : string'(", after the last close"));
+      if (n < 5) begin
+        for (int q = 0; q < 4; q++)
+          original[q] = s[n].beats[4*column + q];
+        column_maker::opposite(original, data[n]);
+        s[n].add_option(refresh_outcome(s[n], column, 4, data[n]));
+        s[n].add_option(refresh_outcome(s[n], column, -1, data[n]));
+        s[n].changed_column = column;
+        telling[n] = !same_decision(s[n].options[0], s[n].options[1]);
+      end else begin
+        prediction.expect_model(s[n], "model of 2 iterations");
+      end
+      board.launch(s[n]);
+    end
+    detector.sector(s[0]);
+
+    // offsets from the latest possible last R0 of iteration 1; a gather completed after the close leaves the
+    // partial column and the last beat to be counted, two in all
+    low = -15;
+    high = 1;
+    counted = 0;
+    for (int n = 0; n < 5; n++) begin
+      offset[n] = n < 4 ? (low + high) / 2 : low;
+      wait_start(s[n], cycle + 4 * ITERATION_CYCLES, "close drop", ok);
+      if (!ok)
+        return;
+      close[n] = start_latest(s[n]) + ITERATION_CYCLES - 1;
+      taken = detector.accepted_refresh;
+      split_refresh(s[n], column, data[n], close[n] - 36, close[n] + offset[n]);
+
+      // the next first pass keeps off the link around the close, so the last quarter goes in its planned cycle
+      feed_columns(s[n + 1], 0, close[n] - 40, next);
+      send_columns(s[n + 1], next, COLUMNS - 1, close[n] + 12);
+      wait_refresh(taken + 4, close[n] + 200, "close drop", ok);
+      if (!ok)
+        return;
+      arrival[n] = detector.last_refresh_cycle;
+      while (cycle < close[n] + 40)
+        @(posedge clk);
+      settle_status();
+      apb_read(DROP_REFRESH_ADDRESS, value);
+      dropped[n] = int'(value - counted);
+      counted = value;
+      if (n < 4) begin
+        if (dropped[n] >= 2)
+          high = int'(arrival[n] - close[n]);
+        else
+          low = int'(arrival[n] - close[n]);
+      end
+      note($sformatf("close drop: %s started at cycles %0d to %0d, last R0 of iteration 1 at cycles %0d to %0d, last quarter at cycle %0d (%0d from the latest), DROP_REFRESH up by %0d",
+                     s[n].label, start_earliest(s[n]), start_latest(s[n]), start_earliest(s[n]) + ITERATION_CYCLES - 1,
+                     close[n], arrival[n], arrival[n] - close[n], dropped[n]));
+    end
+    finish_sectors(6, cycle + 5 * ITERATION_CYCLES, "close drop", ok);
+    if (!ok)
+      return;
+
+    note($sformatf("close drop: the last quarter is still gathered %0d cycles from the latest possible close and dropped at %0d",
+                   low, high));
+    for (int n = 0; n < 5; n++) begin
+      note($sformatf("close drop: %s (last quarter at %0d) decoded as %s%s", s[n].label, arrival[n] - close[n],
+                     matched_options(s[n]), telling[n] ? string'("") : string'(" (the two cannot be told apart)")));
+      if (dropped[n] > 2)
+        fail($sformatf("close drop: one refresh column raised DROP_REFRESH by %0d", dropped[n]));
+      if (arrival[n] > close[n] && dropped[n] != 2)
+        fail($sformatf("close drop: the last quarter of the refresh of column %0d at cycle %0d, after the latest possible close at cycle %0d, raised DROP_REFRESH by %0d, expected 2",
+                       column, arrival[n], close[n], dropped[n]));
+      if (telling[n] && dropped[n] > 0 && !s[n].option_alive[1])
+        fail($sformatf("close drop: the refresh of column %0d complete at cycle %0d was counted as dropped but changed the decoded data",
+                       column, arrival[n]));
+      if (telling[n] && dropped[n] == 0 && !s[n].option_alive[0])
+        fail($sformatf("close drop: the refresh of column %0d complete at cycle %0d was neither applied nor counted",
+                       column, arrival[n]));
+    end
+    end_case("close drop");
+  endtask
+
+  task automatic run_protocol();
+    if (!code_ready) begin
+      fail("the protocol run needs the code description");
+      return;
+    end
+    if (!$value$plusargs("part=%s", protocol_part))
+      protocol_part = "";
+    watchdog_cycles = 150000;
+    if (protocol_part == "" || protocol_part == "tag")
+      protocol_extrinsic_tag();
+    if (protocol_part == "" || protocol_part == "slots")
+      protocol_slots();
+    if (protocol_part == "" || protocol_part == "lookahead")
+      protocol_lookahead();
+    if (protocol_part == "" || protocol_part == "drop")
+      protocol_close_drop();
+    if (protocol_part == "" || protocol_part == "close") begin
+      protocol_early_close("zero_2it");
+      protocol_early_close("noisy_1it");
+    end
+
+    // the hand-over case goes last, because an assertion that fails inside the design ends the simulation
+    if (protocol_part == "" || protocol_part == "handover")
+      protocol_handover();
+  endtask
+
   initial begin : main
     string message;
 
@@ -1272,6 +2008,7 @@ module ldpc_decoder_tb;
       "registers": run_registers();
       "drops": run_drops();
       "ordering": run_ordering();
+      "protocol": run_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

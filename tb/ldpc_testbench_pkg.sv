@@ -578,6 +578,8 @@ package ldpc_testbench_pkg;
     longint extrinsic_cycle[$];
     real extrinsic_time[$];
     longint extrinsic_earliest_read[$];
+    longint extrinsic_start_cycle[$];
+    longint extrinsic_start;
     longint output_cycle[COLUMNS];
     int untouched_reads[$];
     logic [1023:0] extrinsic_buffer;
@@ -598,6 +600,7 @@ package ldpc_testbench_pkg;
       last_extrinsic_cycle = -1;
       first_output_cycle = -1;
       zero_extrinsics = 0;
+      extrinsic_start = -1;
     endfunction
 
     function void add_option(outcome option);
@@ -723,6 +726,9 @@ package ldpc_testbench_pkg;
     bit take_refresh;
     int accepted_first_pass;
     int accepted_refresh;
+    longint last_refresh_cycle;
+    longint refresh_complete[int];
+    longint first_pass_complete[int];
     longint worst_wait;
 
     function new();
@@ -733,6 +739,7 @@ package ldpc_testbench_pkg;
       take_refresh = 0;
       accepted_first_pass = 0;
       accepted_refresh = 0;
+      last_refresh_cycle = -1;
       worst_wait = 0;
     endfunction
 
@@ -765,6 +772,12 @@ package ldpc_testbench_pkg;
     function void accepted();
       if (current.release_cycle > 0 && cycle - current.release_cycle > worst_wait)
         worst_wait = cycle - current.release_cycle;
+      if (current.quarter == 3) begin
+        if (current.next)
+          first_pass_complete[current.column] = cycle;
+        else
+          refresh_complete[current.column] = cycle;
+      end
       if (current.next) begin
         accepted_first_pass++;
         if (current.owner != null) begin
@@ -775,6 +788,7 @@ package ldpc_testbench_pkg;
         end
       end else begin
         accepted_refresh++;
+        last_refresh_cycle = cycle;
       end
       current = null;
       if (gap_percent > 0 && random_range(0, 99) < gap_percent)
@@ -1220,12 +1234,15 @@ package ldpc_testbench_pkg;
       latest_tag = s.tag;
       s.last_extrinsic_cycle = cycle;
       s.extrinsic_buffer[256*quarter +: 256] = data;
+      if (quarter == 0)
+        s.extrinsic_start = cycle;
       if (quarter == 3 && column < COLUMNS) begin
         s.extrinsic_value.push_back(s.extrinsic_buffer);
         s.extrinsic_column.push_back(column);
         s.extrinsic_cycle.push_back(cycle);
         s.extrinsic_time.push_back($realtime);
         s.extrinsic_earliest_read.push_back(column_earliest_read);
+        s.extrinsic_start_cycle.push_back(s.extrinsic_start);
         if (trace)
           note($sformatf("%s: extrinsic column %0d", s.label, column));
         if (echo && column != s.changed_column)
