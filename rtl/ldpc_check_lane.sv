@@ -14,6 +14,7 @@ module ldpc_check_lane (
   input  logic [15:0] next_set,
   input  logic [7:0]  r4_l,
   input  logic [5:0]  r5_position,
+  input  logic        r5_first,
   input  logic [2:0]  r6_offset,
   input  logic [7:0]  w1_q,
   input  logic [5:0]  w1_position,
@@ -79,7 +80,7 @@ module ldpc_check_lane (
 
   assign magnitude_full = r5_q[7] ? 7'(-r5_q) : r5_q[6:0];
   assign magnitude = (magnitude_full > 7'd31) ? 5'd31 : magnitude_full[4:0];
-  assign base = (r5_position == 6'd0) ? {1'b0, 6'd0, 5'd31, 5'd31} : running;
+  assign base = r5_first ? {1'b0, 6'd0, 5'd31, 5'd31} : running;
 
   always_comb begin
     updated = base;
@@ -113,13 +114,13 @@ module ldpc_check_lane (
     set1 <= closed;
   end
 
-  // R_new in W1
+  // R_new in W1, kept as sign and magnitude, the sign being the edge sign
 
   logic [16:0] write_back_set;
   logic [4:0]  new_magnitude;
   logic        new_sign;
   logic [7:0]  w2_q;
-  logic [5:0]  w2_new;
+  logic [4:0]  w2_new_magnitude;
 
   assign write_back_set = w1_parity ? set1 : set0;
   assign new_magnitude = (w1_position == write_back_set[15:10]) ? write_back_set[9:5] : write_back_set[4:0];
@@ -127,16 +128,18 @@ module ldpc_check_lane (
 
   always_ff @(posedge w2_clock) begin
     w2_q <= w1_q;
-    w2_new <= new_sign ? -{1'b0, new_magnitude} : {1'b0, new_magnitude};
+    w2_new_magnitude <= new_magnitude;
     w2_sign <= new_sign;
   end
 
   // L_new = sat8(Q + R_new) in W2
 
+  logic [8:0] new_operand;
   logic [8:0] sum;
   logic [7:0] posterior;
 
-  assign sum = {w2_q[7], w2_q} + {{3{w2_new[5]}}, w2_new};
+  assign new_operand = w2_sign ? ~{4'd0, w2_new_magnitude} : {4'd0, w2_new_magnitude};
+  assign sum = {w2_q[7], w2_q} + new_operand + {8'd0, w2_sign};
 
   always_comb begin
     if (!sum[8] && sum[7]) begin

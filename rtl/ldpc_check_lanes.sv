@@ -139,20 +139,22 @@ module ldpc_check_lanes (
     end
   end
 
-  // stage controls, one register copy for every eight lanes to keep their fan-out short
+  // stage controls, one register copy for each quarter of the lanes
 
-  logic [5:0] r3_position [16];
-  logic       r3_first_iteration [16];
-  logic [5:0] r5_position [16];
-  logic [2:0] r6_offset [16];
-  logic [5:0] w1_position [16];
-  logic       w1_parity [16];
+  logic [5:0] r3_position [4];
+  logic       r3_first_iteration [4];
+  logic [5:0] r5_position [4];
+  logic       r5_first [4];
+  logic [2:0] r6_offset [4];
+  logic [5:0] w1_position [4];
+  logic       w1_parity [4];
 
   always_ff @(posedge clock) begin
-    for (int g = 0; g < 16; g++) begin
+    for (int g = 0; g < 4; g++) begin
       r3_position[g] <= r2_position;
       r3_first_iteration[g] <= r2_first_iteration;
       r5_position[g] <= r4_position;
+      r5_first[g] <= r4_position == 6'd0;
       r6_offset[g] <= r5_offset;
       w1_position[g] <= w0_position;
       w1_parity[g] <= w0_parity;
@@ -175,15 +177,16 @@ module ldpc_check_lanes (
       .w2_clock          (w2_clock[j / 32]),
       .w3_clock          (w3_clock[j / 32]),
       .r3_sign           (r3_sign[j]),
-      .r3_position       (r3_position[j / 8]),
-      .r3_first_iteration(r3_first_iteration[j / 8]),
+      .r3_position       (r3_position[j / 32]),
+      .r3_first_iteration(r3_first_iteration[j / 32]),
       .next_set          (next_set[j]),
       .r4_l              (r4_l[8*j +: 8]),
-      .r5_position       (r5_position[j / 8]),
-      .r6_offset         (r6_offset[j / 8]),
+      .r5_position       (r5_position[j / 32]),
+      .r5_first          (r5_first[j / 32]),
+      .r6_offset         (r6_offset[j / 32]),
       .w1_q              (w1_q[8*j +: 8]),
-      .w1_position       (w1_position[j / 8]),
-      .w1_parity         (w1_parity[j / 8]),
+      .w1_position       (w1_position[j / 32]),
+      .w1_parity         (w1_parity[j / 32]),
       .r5_q              (r5_q[8*j +: 8]),
       .set0              (set0[j]),
       .set1              (set1[j]),
@@ -193,14 +196,15 @@ module ldpc_check_lanes (
   end
 
   // closed minima to the minima store, word k holding bits 256k to 256k+255 of the 2176-bit row
-
+  // the selects are registered with the store's access, and its data come straight from the sets, which hold still
+  // until the close after next
   logic [8:0] word_select0;
   logic [8:0] word_select1;
 
-  always_comb begin
+  always_ff @(posedge clock) begin
     for (int k = 0; k < 9; k++) begin
-      word_select0[k] = minima_write_window && minima_word == 4'(k) && !minima_parity;
-      word_select1[k] = minima_write_window && minima_word == 4'(k) && minima_parity;
+      word_select0[k] <= minima_write_window && minima_word == 4'(k) && !minima_parity;
+      word_select1[k] <= minima_write_window && minima_word == 4'(k) && minima_parity;
     end
   end
 

@@ -3,15 +3,14 @@ module ldpc_crossbar (
   input  logic          reset_n,
   input  logic          test_enable,
 
-  input  logic          bypass_capture,
   input  logic          r0_bypass,
 
   input  logic          r0_valid,
   input  logic [4:0]    r0_bank_select,
-  input  logic [1:0]    r0_prior_select,
+  input  logic          r0_prior_select,
   input  logic          r1_valid,
   input  logic [255:0]  posterior_data [5][4],
-  input  logic [767:0]  prior_data [2],
+  input  logic [767:0]  prior_data,
 
   input  logic [6:0]    r1_shift,
   input  logic          r2_valid,
@@ -21,10 +20,10 @@ module ldpc_crossbar (
   input  logic [6:0]    w2_shift,
   input  logic          w3_valid,
   input  logic [1023:0] w3_l,
+  input  logic          w4_valid,
   output logic [1023:0] w5_data
 );
 
-  logic [1023:0] write_back_copy;
   logic [1023:0] bypass_data;
   logic [1023:0] source;
   logic [1023:0] r2_data;
@@ -32,22 +31,14 @@ module ldpc_crossbar (
   logic [63:0]   r3_exchange;
   logic [1023:0] w4_data;
   logic [63:0]   w4_exchange;
-  logic          copy_clock;
   logic          bypass_clock;
   logic          r2_clock;
   logic          r3_clock;
   logic          r4_clock;
   logic          w4_clock;
+  logic          w5_clock;
 
-  // W5 data is kept for the R1 cycle of a bypassed read
-
-  ldpc_clock_gate u_copy_gate (
-    .clock      (clock),
-    .enable     (bypass_capture),
-    .reset      (~reset_n),
-    .test_enable(test_enable),
-    .gated_clock(copy_clock)
-  );
+  // W5 write data, kept for the R1 cycle of a bypassed read
 
   ldpc_clock_gate u_bypass_gate (
     .clock      (clock),
@@ -57,36 +48,41 @@ module ldpc_crossbar (
     .gated_clock(bypass_clock)
   );
 
-  always_ff @(posedge copy_clock) begin
-    write_back_copy <= w5_data;
-  end
-
   always_ff @(posedge bypass_clock) begin
-    bypass_data <= write_back_copy;
+    bypass_data <= w5_data;
   end
 
-  // stage controls, one register copy for each quarter of the lanes to keep their fan-out short
+  // stage controls, one register copy for each quarter of the lanes to keep their fan-out short. The local rotates
+  // take their amounts as base-3 digits, decoded here before the registers.
 
-  logic [7:0] r1_select [4];
-  logic [6:0] r2_shift [8];
-  logic [6:0] w3_shift [8];
-  logic [5:0] r2_amount [8];
-  logic [5:0] w3_amount [8];
+  function automatic logic [11:0] digits_of(logic [5:0] amount);
+    int rest;
+    rest = int'(amount);
+    for (int i = 0; i < 4; i++) begin
+      for (int d = 0; d < 3; d++) begin
+        digits_of[3*i + d] = (rest % 3) == d;
+      end
+      rest = rest / 3;
+    end
+  endfunction
+
+  logic [6:0]  r1_select [4];
+  logic [6:0]  r2_shift [2];
+  logic [6:0]  w3_shift [2];
+  logic [11:0] r2_digits [8];
+  logic [11:0] w3_digits [8];
 
   always_ff @(posedge clock) begin
     for (int g = 0; g < 4; g++) begin
       r1_select[g] <= {r0_bypass, r0_prior_select, r0_bank_select};
     end
-    for (int g = 0; g < 8; g++) begin
+    for (int g = 0; g < 2; g++) begin
       r2_shift[g] <= r1_shift;
       w3_shift[g] <= w2_shift;
     end
-  end
-
-  always_comb begin
     for (int g = 0; g < 8; g++) begin
-      r2_amount[g] = r2_shift[g][5:0];
-      w3_amount[g] = w3_shift[g][5:0];
+      r2_digits[g] <= digits_of(r1_shift[5:0]);
+      w3_digits[g] <= digits_of(w2_shift[5:0]);
     end
   end
 
@@ -98,12 +94,10 @@ module ldpc_crossbar (
       for (int b = 0; b < 5; b++) begin
         source[256*q +: 256] = source[256*q +: 256] | ({256{r1_select[q][b]}} & posterior_data[b][q]);
       end
-      for (int r = 0; r < 2; r++) begin
-        for (int i = 0; i < 32; i++) begin
-          source[256*q + 8*i +: 8] = source[256*q + 8*i +: 8] | ({8{r1_select[q][5+r]}} & {{2{prior_data[r][192*q + 6*i + 5]}}, prior_data[r][192*q + 6*i +: 6]});
-        end
+      for (int i = 0; i < 32; i++) begin
+        source[256*q + 8*i +: 8] = source[256*q + 8*i +: 8] | ({8{r1_select[q][5]}} & {{2{prior_data[192*q + 6*i + 5]}}, prior_data[192*q + 6*i +: 6]});
       end
-      source[256*q +: 256] = source[256*q +: 256] | ({256{r1_select[q][7]}} & bypass_data[256*q +: 256]);
+      source[256*q +: 256] = source[256*q +: 256] | ({256{r1_select[q][6]}} & bypass_data[256*q +: 256]);
     end
   end
 
@@ -126,7 +120,7 @@ module ldpc_crossbar (
 
   for (genvar h = 0; h < 2; h++) begin : g_forward_half
     ldpc_rotate_local #(.Inverse(0)) u_rotate (
-      .amount  (r2_amount[4*h +: 4]),
+      .digits  (r2_digits[4*h +: 4]),
       .data_in (r2_data[512*h +: 512]),
       .data_out(forward_local[512*h +: 512])
     );
@@ -134,7 +128,7 @@ module ldpc_crossbar (
 
   always_comb begin
     for (int k = 0; k < 64; k++) begin
-      forward_exchange[k] = r2_shift[k / 8][6] ^ ({1'b0, r2_shift[k / 8][5:0]} + 7'(k) >= 7'd64);
+      forward_exchange[k] = r2_shift[k / 32][6] ^ ({1'b0, r2_shift[k / 32][5:0]} + 7'(k) >= 7'd64);
     end
   end
 
@@ -181,7 +175,7 @@ module ldpc_crossbar (
 
   for (genvar h = 0; h < 2; h++) begin : g_inverse_half
     ldpc_rotate_local #(.Inverse(1)) u_rotate (
-      .amount  (w3_amount[4*h +: 4]),
+      .digits  (w3_digits[4*h +: 4]),
       .data_in (w3_l[512*h +: 512]),
       .data_out(inverse_local[512*h +: 512])
     );
@@ -189,7 +183,7 @@ module ldpc_crossbar (
 
   always_comb begin
     for (int k = 0; k < 64; k++) begin
-      inverse_exchange[k] = w3_shift[k / 8][6] ^ (7'(k) < {1'b0, w3_shift[k / 8][5:0]});
+      inverse_exchange[k] = w3_shift[k / 32][6] ^ (7'(k) < {1'b0, w3_shift[k / 32][5:0]});
     end
   end
 
@@ -206,18 +200,32 @@ module ldpc_crossbar (
     w4_exchange <= inverse_exchange;
   end
 
-  // W4 exchange into the posterior write registers
+  // W4 exchange into the W5 write register
+
+  logic [1023:0] inverse_out;
 
   always_comb begin
     for (int k = 0; k < 64; k++) begin
-      w5_data[8*k +: 8] = w4_exchange[k] ? w4_data[512 + 8*k +: 8] : w4_data[8*k +: 8];
-      w5_data[512 + 8*k +: 8] = w4_exchange[k] ? w4_data[8*k +: 8] : w4_data[512 + 8*k +: 8];
+      inverse_out[8*k +: 8] = w4_exchange[k] ? w4_data[512 + 8*k +: 8] : w4_data[8*k +: 8];
+      inverse_out[512 + 8*k +: 8] = w4_exchange[k] ? w4_data[8*k +: 8] : w4_data[512 + 8*k +: 8];
     end
+  end
+
+  ldpc_clock_gate u_w5_gate (
+    .clock      (clock),
+    .enable     (w4_valid),
+    .reset      (~reset_n),
+    .test_enable(test_enable),
+    .gated_clock(w5_clock)
+  );
+
+  always_ff @(posedge w5_clock) begin
+    w5_data <= inverse_out;
   end
 
   // checks
 
-  one_source: assert property (@(posedge clock) disable iff (!reset_n) r1_valid |-> (r1_select[0] != 8'd0) && ((r1_select[0] & (r1_select[0] - 8'd1)) == 8'd0));
-  no_source_idle: assert property (@(posedge clock) disable iff (!reset_n) r0_valid || !(r0_bypass || (|r0_bank_select) || (|r0_prior_select)));
+  one_source: assert property (@(posedge clock) disable iff (!reset_n) r1_valid |-> (r1_select[0] != 7'd0) && ((r1_select[0] & (r1_select[0] - 7'd1)) == 7'd0));
+  no_source_idle: assert property (@(posedge clock) disable iff (!reset_n) r0_valid || !(r0_bypass || (|r0_bank_select) || r0_prior_select));
 
 endmodule

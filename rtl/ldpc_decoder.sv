@@ -123,6 +123,7 @@ module ldpc_decoder (
   logic         head_first_new;
   logic         head_ready;
   logic [8:0]   entry1_column;
+  logic [8:0]   entry2_column;
   logic         shift_enable;
   logic         go;
   logic         bypass;
@@ -150,7 +151,7 @@ module ldpc_decoder (
   logic         r0_valid;
   logic [8:0]   r0_column;
   logic [4:0]   r0_bank_select;
-  logic [1:0]   r0_prior_select;
+  logic         r0_prior_select;
   logic         r1_valid;
   logic [6:0]   r1_shift;
   logic [2:0]   r1_sign_bank;
@@ -192,6 +193,7 @@ module ldpc_decoder (
     .head_first_new    (head_first_new),
     .head_ready        (head_ready),
     .entry1_column     (entry1_column),
+    .entry2_column     (entry2_column),
     .shift_enable      (shift_enable),
     .go                (go),
     .bypass            (bypass),
@@ -252,6 +254,7 @@ module ldpc_decoder (
   logic         w2_valid;
   logic [6:0]   w2_shift;
   logic         w3_valid;
+  logic [8:0]   w3_column;
   logic         w4_valid;
   logic [8:0]   w4_column;
   logic [2:0]   w4_bank;
@@ -279,6 +282,7 @@ module ldpc_decoder (
     .w2_valid       (w2_valid),
     .w2_shift       (w2_shift),
     .w3_valid       (w3_valid),
+    .w3_column      (w3_column),
     .w4_valid       (w4_valid),
     .w4_column      (w4_column),
     .w4_bank        (w4_bank),
@@ -311,11 +315,13 @@ module ldpc_decoder (
     .head_first_new  (head_first_new),
     .head_ready      (head_ready),
     .entry1_column   (entry1_column),
+    .entry2_column   (entry2_column),
     .shift_enable    (shift_enable),
     .r0_valid        (r0_valid),
     .r0_column       (r0_column),
     .go              (go),
     .bypass          (bypass),
+    .w3_column       (w3_column),
     .w4_valid        (w4_valid),
     .w4_column       (w4_column),
     .w4_bank         (w4_bank),
@@ -362,12 +368,11 @@ module ldpc_decoder (
   logic [7:0]    fill_address;
   logic [767:0]  fill_data;
   logic          fill_grant;
-  logic [767:0]  prior_data [2];
+  logic [767:0]  prior_data;
 
   ldpc_posterior_store u_posterior (
     .clock            (clk),
     .reset_n          (reset_n),
-    .test_enable      (scan_en),
     .head_reserved    (posterior_reserved),
     .head_bank        (head_bank),
     .posterior_read   (posterior_read),
@@ -393,7 +398,6 @@ module ldpc_decoder (
   ldpc_prior_store u_prior (
     .clock            (clk),
     .reset_n          (reset_n),
-    .test_enable      (scan_en),
     .prior_read       (prior_read),
     .prior_reserved   (prior_reserved),
     .prior_row        (prior_row),
@@ -423,7 +427,6 @@ module ldpc_decoder (
     .clock           (clk),
     .reset_n         (reset_n),
     .test_enable     (scan_en),
-    .bypass_capture  (go & bypass),
     .r0_bypass       (r0_bypass),
     .r0_valid        (r0_valid),
     .r0_bank_select  (r0_bank_select),
@@ -438,6 +441,7 @@ module ldpc_decoder (
     .w2_shift        (w2_shift),
     .w3_valid        (w3_valid),
     .w3_l            (w3_l),
+    .w4_valid        (w4_valid),
     .w5_data         (w5_data)
   );
 

@@ -284,22 +284,43 @@ module ldpc_gather (
   assign fill_address = write_slot[8:1];
   assign fill_data = first_data;
 
-  logic       fill_step;
-  logic       column_written;
-  logic [8:0] written_column;
+  logic        fill_step;
+  logic        column_written;
+  logic        written_new;
+  logic        written_fill;
+  logic        first_arrived;
+  logic        booked;
+  logic [8:0]  booked_column;
+  logic [8:0]  written_column;
+  logic [17:0] written_group;
+  logic [15:0] written_member;
 
-  // the arrived flags are booked a cycle after the write, off the grant path
+  // the arrived flags are booked a cycle after the write, off the grant path. Both columns that can be written are
+  // looked up every cycle, a cycle early, with the bookings and the clear at sector start since folded in. A column
+  // stays put for a cycle before its write, and two writes are never in consecutive cycles.
   // the walker looks a column up in one cycle and writes or skips it in the next, off the grant path
   assign fill_ready = filling & fill_checked;
   assign fill_step = fill_ready & (~fill_missing | fill_grant);
 
   always_ff @(posedge clock) begin
-    fill_missing <= ~arrived[fill_column];
+    fill_missing <= ~arrived[fill_column] | sector_start;
+    first_arrived <= arrived[first_column] & ~sector_start;
+    booked <= column_written;
+    booked_column <= written_column;
   end
-  assign column_written = written_pending & ~arrived[written_column];
+  assign column_written = written_pending & written_new;
 
   always_ff @(posedge clock) begin
     written_column <= write_column;
+    written_new <= (filling ? fill_missing : ~first_arrived) & ~(booked & (booked_column == write_column))
+                   & ~(column_written & (written_column == write_column));
+    written_fill <= filling & fill_grant;
+    for (int g = 0; g < 18; g++) begin
+      written_group[g] <= write_column[8:4] == 5'(g);
+    end
+    for (int m = 0; m < 16; m++) begin
+      written_member[m] <= write_column[3:0] == 4'(m);
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -352,7 +373,11 @@ module ldpc_gather (
       fill_checked <= filling & ~fill_step & ~early_close;
 
       if (column_written) begin
-        arrived[written_column] <= 1'b1;
+        for (int c = 0; c < 288; c++) begin
+          if (written_group[c / 16] && written_member[c % 16]) begin
+            arrived[c] <= 1'b1;
+          end
+        end
         arrived_count <= arrived_count + 9'd1;
       end
 
@@ -401,13 +426,26 @@ module ldpc_gather (
 
   assign refresh_valid = refresh_full;
 
-  // drop counters, saturating
+  // drop counters, saturating, a cycle after the events
 
   logic [1:0] refresh_increment;
   logic [1:0] gather_increment;
+  logic       column_event;
+  logic       sync_event;
 
-  assign refresh_increment = {1'b0, count_refresh_beat} + {1'b0, count_refresh_close};
-  assign gather_increment = {1'b0, count_gather} + {1'b0, sector_start & first_partial};
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      refresh_increment <= '0;
+      gather_increment <= '0;
+      column_event <= 1'b0;
+      sync_event <= 1'b0;
+    end else begin
+      refresh_increment <= {1'b0, count_refresh_beat} + {1'b0, count_refresh_close};
+      gather_increment <= {1'b0, count_gather} + {1'b0, sector_start & first_partial};
+      column_event <= count_column;
+      sync_event <= count_sync;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -417,7 +455,7 @@ module ldpc_gather (
       drop_sync <= '0;
       filled <= '0;
     end else begin
-      if (count_column && drop_column != 16'hffff) begin
+      if (column_event && drop_column != 16'hffff) begin
         drop_column <= drop_column + 16'd1;
       end
       if (refresh_increment != 2'd0) begin
@@ -426,10 +464,10 @@ module ldpc_gather (
       if (gather_increment != 2'd0) begin
         drop_gather <= (drop_gather > 16'hffff - 16'(gather_increment)) ? 16'hffff : drop_gather + 16'(gather_increment);
       end
-      if (count_sync && drop_sync != 16'hffff) begin
+      if (sync_event && drop_sync != 16'hffff) begin
         drop_sync <= drop_sync + 16'd1;
       end
-      if (filling && fill_grant && filled != 16'hffff) begin
+      if (written_fill && filled != 16'hffff) begin
         filled <= filled + 16'd1;
       end
     end

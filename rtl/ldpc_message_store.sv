@@ -154,10 +154,8 @@ module ldpc_message_store (
   logic         minima_enable;
   logic         minima_write_enable;
   logic [7:0]   minima_address;
-  logic [255:0] minima_macro_write_data;
   logic         minima_reading;
   logic [3:0]   minima_reading_word;
-  logic         minima_data_clock;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -179,24 +177,12 @@ module ldpc_message_store (
     minima_load_word <= minima_reading_word;
   end
 
-  ldpc_clock_gate u_minima_data_gate (
-    .clock      (clock),
-    .enable     (minima_write),
-    .reset      (~reset_n),
-    .test_enable(test_enable),
-    .gated_clock(minima_data_clock)
-  );
-
-  always_ff @(posedge minima_data_clock) begin
-    minima_macro_write_data <= minima_write_data;
-  end
-
   ldpc_sram_256x256 u_minima (
     .clock       (clock),
     .chip_enable (minima_enable),
     .write_enable(minima_write_enable),
     .address     (minima_address),
-    .write_data  (minima_macro_write_data),
+    .write_data  (minima_write_data),
     .read_data   (minima_read_data)
   );
 

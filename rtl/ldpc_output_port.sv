@@ -34,8 +34,10 @@ module ldpc_output_port (
   logic [2:0] following_bank;
   logic [5:0] current_address;
   logic [5:0] following_address;
+  logic [8:0] map_column;
 
-  assign next_column = (column == 9'd287) ? 9'd0 : column + 9'd1;
+  // the next column is kept in a register of its own, and once more for its map, so that its lookups start from
+  // registers that drive little else
 
   ldpc_column_map u_output_map (
     .column (column),
@@ -44,7 +46,7 @@ module ldpc_output_port (
   );
 
   ldpc_column_map u_next_map (
-    .column (next_column),
+    .column (map_column),
     .bank   (next_bank),
     .address(next_address)
   );
@@ -64,7 +66,6 @@ module ldpc_output_port (
   // a set flag is seen a cycle late, which only delays the read, and only this port clears it
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      column <= '0;
       advanced <= 1'b0;
       current_awaiting <= 1'b0;
       following_awaiting <= 1'b0;
@@ -72,9 +73,29 @@ module ldpc_output_port (
       advanced <= grant;
       current_awaiting <= awaiting;
       following_awaiting <= next_awaiting;
-      if (grant) begin
-        column <= next_column;
-      end
+    end
+  end
+
+  // the column registers step on a gated clock, so the grant drives one gate rather than their inputs
+  logic column_clock;
+
+  ldpc_clock_gate u_column_gate (
+    .clock      (clock),
+    .enable     (grant),
+    .reset      (~reset_n),
+    .test_enable(test_enable),
+    .gated_clock(column_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
+    if (!reset_n) begin
+      column <= '0;
+      next_column <= 9'd1;
+      map_column <= 9'd1;
+    end else begin
+      column <= next_column;
+      next_column <= (next_column == 9'd287) ? 9'd0 : next_column + 9'd1;
+      map_column <= (next_column == 9'd287) ? 9'd0 : next_column + 9'd1;
     end
   end
 
@@ -87,12 +108,12 @@ module ldpc_output_port (
   logic [2:0]  queued;
   logic [2:0]  in_flight;
   logic        pop;
-  logic [128:0] entry [4];
-  logic [3:0]  entry_valid;
+  logic [128:0] entry [3];
+  logic [2:0]  entry_valid;
   logic [128:0] incoming;
 
   assign in_flight = {2'd0, reading} + {2'd0, arriving};
-  assign request = awaiting_seen & ((queued + in_flight) < 3'd4);
+  assign request = awaiting_seen & ((queued + in_flight) < 3'd3);
   assign pop = entry_valid[0] & dec_ready;
 
   always_ff @(posedge clock) begin
@@ -121,10 +142,9 @@ module ldpc_output_port (
   // entries are valid from the head without gaps
   always_comb begin
     case (entry_valid)
-      4'b0001: queued = 3'd1;
-      4'b0011: queued = 3'd2;
-      4'b0111: queued = 3'd3;
-      4'b1111: queued = 3'd4;
+      3'b001: queued = 3'd1;
+      3'b011: queued = 3'd2;
+      3'b111: queued = 3'd3;
       default: queued = 3'd0;
     endcase
   end
@@ -136,14 +156,14 @@ module ldpc_output_port (
   assign tail = pop ? queued - 3'd1 : queued;
   assign queued_next = queued - {2'd0, pop} + {2'd0, arriving};
 
-  for (genvar k = 0; k < 4; k++) begin : g_entry
+  for (genvar k = 0; k < 3; k++) begin : g_entry
     logic take_incoming;
     logic take_next;
     logic entry_clock;
     logic [128:0] stored;
 
     assign take_incoming = arriving & (tail == 3'(k));
-    if (k < 3) begin : g_shift
+    if (k < 2) begin : g_shift
       assign take_next = pop & (3'(k + 1) < queued);
     end else begin : g_last
       assign take_next = 1'b0;
@@ -157,7 +177,7 @@ module ldpc_output_port (
       .gated_clock(entry_clock)
     );
 
-    if (k < 3) begin : g_data
+    if (k < 2) begin : g_data
       always_ff @(posedge entry_clock) begin
         stored <= take_incoming ? incoming : entry[k+1];
       end
@@ -174,7 +194,7 @@ module ldpc_output_port (
     if (!reset_n) begin
       entry_valid <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 3; k++) begin
         entry_valid[k] <= 3'(k) < queued_next;
       end
     end
@@ -202,6 +222,6 @@ module ldpc_output_port (
 
   // checks
 
-  queue_never_full: assert property (@(posedge clock) disable iff (!reset_n) arriving |-> !(entry_valid[3] && !pop));
+  queue_never_full: assert property (@(posedge clock) disable iff (!reset_n) arriving |-> !(entry_valid[2] && !pop));
 
 endmodule

@@ -1,7 +1,6 @@
 module ldpc_posterior_store (
   input  logic          clock,
   input  logic          reset_n,
-  input  logic          test_enable,
 
   input  logic          head_reserved,
   input  logic [2:0]    head_bank,
@@ -56,36 +55,25 @@ module ldpc_posterior_store (
     end
   end
 
-  // macro inputs, one register set a macro
+  // macro inputs, one register set a bank, and the write select once for each macro, whose 256 data pins it
+  // drives. The write data is not registered here: W5 data comes from the crossbar's W5 register and commit data
+  // from the window port's buffer, so each macro only picks one of them.
 
-  logic         enable [5][4];
-  logic         write_enable [5][4];
-  logic [5:0]   address [5][4];
-  logic         data_clock [5][4];
-  logic         data_load [5][4];
-
-  always_comb begin
-    for (int b = 0; b < 5; b++) begin
-      for (int q = 0; q < 4; q++) begin
-        data_load[b][q] = write_back_hit[b] || (window_hit[b] && window_write);
-      end
-    end
-  end
+  logic         enable [5];
+  logic         write_enable [5];
+  logic [5:0]   address [5];
+  logic         write_back_select [5][4];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       for (int b = 0; b < 5; b++) begin
-        for (int q = 0; q < 4; q++) begin
-          enable[b][q] <= 1'b0;
-          write_enable[b][q] <= 1'b0;
-        end
+        enable[b] <= 1'b0;
+        write_enable[b] <= 1'b0;
       end
     end else begin
       for (int b = 0; b < 5; b++) begin
-        for (int q = 0; q < 4; q++) begin
-          enable[b][q] <= read_hit[b] || write_back_hit[b] || output_hit[b] || window_hit[b];
-          write_enable[b][q] <= data_load[b][q];
-        end
+        enable[b] <= read_hit[b] || write_back_hit[b] || output_hit[b] || window_hit[b];
+        write_enable[b] <= write_back_hit[b] || (window_hit[b] && window_write);
       end
     end
   end
@@ -93,44 +81,31 @@ module ldpc_posterior_store (
   always_ff @(posedge clock) begin
     for (int b = 0; b < 5; b++) begin
       for (int q = 0; q < 4; q++) begin
-        if (write_back_hit[b]) begin
-          address[b][q] <= w4_address;
-        end else if (head_reserved && head_bank == 3'(b)) begin
-          address[b][q] <= posterior_address;
-        end else if (output_hit[b]) begin
-          address[b][q] <= output_address;
-        end else begin
-          address[b][q] <= window_address;
-        end
+        write_back_select[b][q] <= write_back_hit[b];
+      end
+      if (write_back_hit[b]) begin
+        address[b] <= w4_address;
+      end else if (head_reserved && head_bank == 3'(b)) begin
+        address[b] <= posterior_address;
+      end else if (output_hit[b]) begin
+        address[b] <= output_address;
+      end else begin
+        address[b] <= window_address;
       end
     end
   end
 
   for (genvar b = 0; b < 5; b++) begin : g_bank
     for (genvar q = 0; q < 4; q++) begin : g_quarter
-      ldpc_clock_gate u_data_gate (
-        .clock      (clock),
-        .enable     (data_load[b][q]),
-        .reset      (~reset_n),
-        .test_enable(test_enable),
-        .gated_clock(data_clock[b][q])
-      );
-
       logic [255:0] write_data;
 
-      always_ff @(posedge data_clock[b][q]) begin
-        if (write_back_hit[b]) begin
-          write_data <= w5_data[256*q +: 256];
-        end else begin
-          write_data <= window_write_data[256*q +: 256];
-        end
-      end
+      assign write_data = write_back_select[b][q] ? w5_data[256*q +: 256] : window_write_data[256*q +: 256];
 
       ldpc_sram_64x256 u_sram (
         .clock       (clock),
-        .chip_enable (enable[b][q]),
-        .write_enable(write_enable[b][q]),
-        .address     (address[b][q]),
+        .chip_enable (enable[b]),
+        .write_enable(write_enable[b]),
+        .address     (address[b]),
         .write_data  (write_data),
         .read_data   (read_data[b][q])
       );

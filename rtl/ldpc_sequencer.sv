@@ -23,6 +23,7 @@ module ldpc_sequencer (
   output logic       head_first_new,
   output logic       head_ready,
   output logic [8:0] entry1_column,
+  output logic [8:0] entry2_column,
   output logic       shift_enable,
   input  logic       go,
   input  logic       bypass,
@@ -54,7 +55,7 @@ module ldpc_sequencer (
   output logic       r0_valid,
   output logic [8:0] r0_column,
   output logic [4:0] r0_bank_select,
-  output logic [1:0] r0_prior_select,
+  output logic       r0_prior_select,
   output logic       r1_valid,
   output logic [6:0] r1_shift,
   output logic [2:0] r1_sign_bank,
@@ -153,19 +154,28 @@ module ldpc_sequencer (
   assign head_column = entry_column[0];
   assign entry1_column = entry_column[1];
 
-  // column map of the next head, one cycle ahead
+  // entry 2 once more for the scoreboard's lookups, which it alone drives
+  always_ff @(posedge lookahead_clock) begin
+    entry2_column <= entry_column[3];
+  end
 
+  // column map of the next head, two entries ahead, so that the map is off the path into the head registers
+
+  logic [2:0] entry2_bank;
+  logic [5:0] entry2_address;
   logic [2:0] entry1_bank;
   logic [5:0] entry1_address;
   logic [5:0] head_address;
 
   ldpc_column_map u_head_map (
-    .column (entry_column[1]),
-    .bank   (entry1_bank),
-    .address(entry1_address)
+    .column (entry_column[2]),
+    .bank   (entry2_bank),
+    .address(entry2_address)
   );
 
   always_ff @(posedge lookahead_clock) begin
+    entry1_bank <= entry2_bank;
+    entry1_address <= entry2_address;
     head_bank <= entry1_bank;
     head_address <= entry1_address;
   end
@@ -326,6 +336,7 @@ module ldpc_sequencer (
   // R pipeline control
 
   logic [2:0] r0_sign_bank;
+  logic [8:0] r0_entry_column;
   logic       r0_set_awaiting;
   logic       r0_set_touched;
   logic       r0_sector;
@@ -376,10 +387,10 @@ module ldpc_sequencer (
     for (int b = 0; b < 5; b++) begin
       r0_bank_select[b] <= posterior_read & (head_bank == 3'(b));
     end
-    r0_prior_select[0] <= prior_read & ~head_slot[0];
-    r0_prior_select[1] <= prior_read & head_slot[0];
+    r0_prior_select <= prior_read;
     r0_sign_bank <= layer_bank;
     r0_column <= entry_column[0];
+    r0_entry_column <= entry_column[0];
     r0_set_awaiting <= entry_last[0] & head_last_iteration;
     r0_set_touched <= entry_first[0] & head_first_iteration;
     r0_sector <= active ? sector_parity : ~sector_parity;
@@ -425,9 +436,10 @@ module ldpc_sequencer (
 
   assign r2_layer_start = r2_valid & (r2_position == 6'd0);
 
-  // the write-back fifo takes the entry from the R0 registers
+  // the write-back fifo takes the entry from the R0 registers, the column from a copy of its own that keeps the
+  // fifo's fan-out off the scoreboard's compares
   assign fifo_push = r0_valid;
-  assign fifo_entry = {r0_sector, r0_column, r0_shift, r0_layer_end, r0_set_awaiting, r0_set_touched};
+  assign fifo_entry = {r0_sector, r0_entry_column, r0_shift, r0_layer_end, r0_set_awaiting, r0_set_touched};
 
   // checks
 

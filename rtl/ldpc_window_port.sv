@@ -37,7 +37,7 @@ module ldpc_window_port (
   output logic [7:0]    prior_address,
   output logic [767:0]  prior_write_data,
   input  logic          prior_free,
-  input  logic [767:0]  prior_data [2],
+  input  logic [767:0]  prior_data,
 
   output logic          det_ext_valid,
   input  logic          det_ext_ready,
@@ -47,6 +47,10 @@ module ldpc_window_port (
   output logic [1:0]    det_ext_sector
 );
 
+  // A refresh is a job with ownership (Check, then Own until its commit). The extrinsic walk runs in Idle and
+  // takes no ownership. Both read into the same buffers: the posterior into the work buffer, the prior into the
+  // prior buffer, and both step through them a quarter a cycle.
+
   typedef enum logic [1:0] {
     Idle,
     Check,
@@ -54,55 +58,53 @@ module ldpc_window_port (
   } state_t;
 
   state_t     state;
-  logic       job_refresh;
   logic [8:0] job_column;
   logic [2:0] job_bank;
   logic [5:0] job_address;
-  logic [8:0] job_base;
-  logic [1:0] job_tag;
+  logic [8:0] job_slot;
   logic       job_touched;
-  logic       job_stale;
-  logic       prior_done;
-  logic       read_done;
   logic [4:0] timer;
-  logic [8:0] extrinsic_column;
 
-  // engine and beat buffer state, used by the job control below
+  logic [8:0] fetch_column;
+  logic       fetch_touched;
+  logic       held;
+  logic [8:0] held_column;
+  logic       held_touched;
 
-  logic       engine_busy;
-  logic       engine_finishing;
-  logic       fifo_empty;
-  logic       results_ready;
+  logic       prior_issued;
+  logic       posterior_issued;
+  logic       prior_loaded;
+  logic       posterior_loaded;
+  logic       prior_pending;
+  logic       prior_arriving;
+  logic       posterior_pending;
+  logic       posterior_arriving;
 
-  // next job: a waiting refresh first, once the extrinsic beats have left
+  logic [2:0] steps_left;
+  logic       stepped;
+  logic       beats_clear;
 
-  logic [8:0] candidate_column;
-  logic [2:0] candidate_bank;
-  logic [5:0] candidate_address;
-  logic       start_refresh;
-  logic       start_extrinsic;
+  // column lookups, registered, of the refresh job's column while there is a job and else of the walk's. They are
+  // used once they have settled, two cycles after the column changes.
 
-  // the walk starts again at column 0 in the first cycle of a sector
-  assign candidate_column = refresh_valid ? refresh_column : (sector_start ? 9'd0 : extrinsic_column);
-  assign start_refresh = (state == Idle) & window_open & refresh_valid & ~engine_busy & fifo_empty;
-  assign start_extrinsic = (state == Idle) & window_open & ~refresh_valid;
+  logic [1:0] age;
+  logic       settled;
+  logic [2:0] map_bank;
+  logic [5:0] map_address;
+  logic [2:0] lookup_bank;
+  logic [5:0] lookup_address;
+  logic [8:0] lookup_slot;
+  logic       in_lookahead;
+  logic       in_flight_seen;
+  logic       awaiting_seen;
+  logic       lookahead_seen;
+  logic       touched_seen;
 
   ldpc_column_map u_window_map (
-    .column (candidate_column),
-    .bank   (candidate_bank),
-    .address(candidate_address)
+    .column (query_column),
+    .bank   (map_bank),
+    .address(map_address)
   );
-
-  // ownership check against the scoreboard and the next 32 R0 entries
-
-  logic in_lookahead;
-  logic ownable;
-  logic ownable_seen;
-  logic touched_seen;
-  logic check_settled;
-  logic take;
-
-  assign query_column = (state == Idle) ? candidate_column : job_column;
 
   always_comb begin
     in_lookahead = 1'b0;
@@ -111,148 +113,188 @@ module ldpc_window_port (
     end
   end
 
-  assign ownable = ~in_flight & ~awaiting & ~in_lookahead;
-
   // the check is a cycle old when used. A column that entered the look-ahead meanwhile is still 32 reads away.
   always_ff @(posedge clock) begin
-    ownable_seen <= ownable;
+    lookup_bank <= map_bank;
+    lookup_address <= map_address;
+    lookup_slot <= sector_base + query_column;
+    in_flight_seen <= in_flight;
+    awaiting_seen <= awaiting;
+    lookahead_seen <= in_lookahead;
     touched_seen <= touched;
   end
 
-  assign take = (state == Check) & check_settled & (prior_done | prior_access) & window_open & ownable_seen;
+  assign settled = age == 2'd2;
 
-  // accesses that need ownership must be applied within 31 cycles of taking it
+  // job control
 
-  logic [8:0] job_slot;
-  logic       in_time;
-  logic       want_prior_read;
-  logic       want_read;
-  logic       want_commit;
-  logic       commit;
-  logic       release_job;
-  logic       abort;
+  logic start_refresh;
+  logic take;
+  logic in_time;
+  logic want_prior_read;
+  logic want_posterior_read;
+  logic want_commit;
+  logic commit;
+  logic abort;
+  logic results_ready;
+  logic start_steps;
+  logic start_walk;
+  logic walk_idle;
+  logic walk_prior_read;
+  logic walk_posterior_read;
+  logic fetched;
+  logic discard;
 
-  assign job_slot = job_base + job_column;
+  assign start_refresh = (state == Idle) & window_open & refresh_valid & (steps_left == 3'd0) & ~sector_start;
+  assign take = (state == Check) & settled & (prior_issued | prior_access) & window_open & ~in_flight_seen & ~awaiting_seen & ~lookahead_seen;
   assign in_time = timer <= 5'd29;
-  // the buffers are reloaded only once the engine has issued its last quarter or will within two cycles
-  assign want_prior_read = (state == Check) & ~prior_done & (~engine_busy | engine_finishing);
-  assign want_read = (state == Own) & job_touched & ~read_done & in_time;
-  assign want_commit = (state == Own) & job_refresh & (~job_touched | results_ready) & in_time;
+  assign want_prior_read = (state == Check) & settled & ~prior_issued;
+  assign want_posterior_read = (state == Own) & job_touched & ~posterior_issued & in_time;
+  assign results_ready = stepped & (steps_left == 3'd0);
+  assign want_commit = (state == Own) & (~job_touched | results_ready) & in_time;
+  assign commit = want_commit & prior_free & (posterior_free | ~job_touched);
+  assign abort = (state == Own) & ~commit & (timer == 5'd30);
 
-  // a commit writes the prior and, for a touched column, the posterior in one cycle
-  assign prior_write = want_commit;
+  // the walk fetches a column while no refresh waits, once the last column is far enough into its steps that the
+  // new read data arrive after the last step
+  assign walk_idle = (state == Idle) & window_open & ~refresh_valid & ~sector_start;
+  assign walk_prior_read = walk_idle & settled & ~held & ~prior_issued & (steps_left != 3'd4);
+  assign walk_posterior_read = walk_idle & settled & ~held & ~posterior_issued & (steps_left != 3'd4);
+  assign fetched = (state == Idle) & (prior_issued | prior_access) & (posterior_issued | posterior_access);
+
+  // a column starts its steps only into an empty extrinsic buffer, so it never waits for det_ext_ready once started.
+  // The steps run in the four cycles after the start.
+  assign start_walk = walk_idle & held & prior_loaded & posterior_loaded & (steps_left == 3'd0) & beats_clear;
+  assign start_steps = start_walk | ((state == Own) & job_touched & prior_loaded & posterior_loaded & ~stepped & in_time);
+  assign discard = sector_start | ~window_open | start_refresh;
 
   always_comb begin
     prior_access = 1'b0;
     posterior_access = 1'b0;
-    posterior_write = 1'b0;
-    commit = 1'b0;
-    if (want_commit) begin
-      if (prior_free && (posterior_free || !job_touched)) begin
-        commit = 1'b1;
-        prior_access = 1'b1;
-        posterior_access = job_touched;
-        posterior_write = job_touched;
-      end
+    if (state == Idle) begin
+      prior_access = walk_prior_read & prior_free;
+      posterior_access = walk_posterior_read & posterior_free;
+    end else if (want_commit) begin
+      prior_access = commit;
+      posterior_access = commit & job_touched;
     end else begin
       prior_access = want_prior_read & prior_free;
-      posterior_access = want_read & posterior_free;
+      posterior_access = want_posterior_read & posterior_free;
     end
   end
 
-  assign prior_wanted = want_commit | want_prior_read;
-  assign prior_row = job_slot[0];
-  assign prior_address = job_slot[8:1];
+  // a commit writes the prior and, for a touched column, the posterior in one cycle
+  assign prior_write = want_commit;
+  assign posterior_write = commit & job_touched;
+  assign prior_wanted = walk_prior_read | want_prior_read | want_commit;
+  assign prior_row = (state == Own) ? job_slot[0] : lookup_slot[0];
+  assign prior_address = (state == Own) ? job_slot[8:1] : lookup_slot[8:1];
   assign prior_write_data = refresh_data;
-  assign posterior_bank = job_bank;
-  assign posterior_address = job_address;
+  assign posterior_bank = (state == Own) ? job_bank : lookup_bank;
+  assign posterior_address = (state == Own) ? job_address : lookup_address;
 
-  // an extrinsic job lets go as soon as its read is applied, a refresh after its commit
-  assign release_job = (state == Own) & (commit | (~job_refresh & (posterior_access | ~job_touched)));
-  assign abort = (state == Own) & ~release_job & (timer == 5'd30);
   assign refresh_done = commit;
-  assign refresh_busy = (state != Idle) & job_refresh;
-  assign busy = state != Idle;
+  assign refresh_busy = state != Idle;
+  assign busy = (state != Idle) | prior_pending | prior_arriving;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       state <= Idle;
-      job_refresh <= 1'b0;
+      query_column <= '0;
+      age <= '0;
       job_column <= '0;
       job_bank <= '0;
       job_address <= '0;
-      job_base <= '0;
-      job_tag <= '0;
+      job_slot <= '0;
       job_touched <= 1'b0;
-      job_stale <= 1'b0;
-      prior_done <= 1'b0;
-      read_done <= 1'b0;
       timer <= '0;
-      extrinsic_column <= '0;
-      check_settled <= 1'b0;
+      fetch_column <= '0;
+      fetch_touched <= 1'b0;
+      held <= 1'b0;
+      held_column <= '0;
+      held_touched <= 1'b0;
+      prior_issued <= 1'b0;
+      posterior_issued <= 1'b0;
     end else begin
-      check_settled <= (start_refresh | start_extrinsic) | ((state == Check) & ~take);
-      if (sector_start) begin
-        extrinsic_column <= '0;
-        job_stale <= 1'b1;
+      if (age != 2'd2) begin
+        age <= age + 2'd1;
       end
+
+      // the walk, set back to its held column when a refresh or the close throws that away
+      if (sector_start) begin
+        fetch_column <= '0;
+        held <= 1'b0;
+        age <= '0;
+      end else if (discard && held) begin
+        fetch_column <= held_column;
+        held <= 1'b0;
+        age <= '0;
+      end else if (start_walk) begin
+        held <= 1'b0;
+      end else if (fetched) begin
+        held <= 1'b1;
+        held_column <= fetch_column;
+        held_touched <= posterior_issued ? fetch_touched : touched_seen;
+        fetch_column <= (fetch_column == 9'd287) ? 9'd0 : fetch_column + 9'd1;
+        age <= '0;
+      end
+
+      // touched is sampled no later than the posterior read it stands for
+      if (state == Idle && posterior_access) begin
+        fetch_touched <= touched_seen;
+      end
+
+      if (discard || fetched || commit || abort) begin
+        prior_issued <= 1'b0;
+        posterior_issued <= 1'b0;
+      end else begin
+        if (prior_access) begin
+          prior_issued <= 1'b1;
+        end
+        if (posterior_access) begin
+          posterior_issued <= 1'b1;
+        end
+      end
+
       case (state)
         Idle: begin
-          if (start_refresh || start_extrinsic) begin
+          query_column <= fetch_column;
+          if (start_refresh) begin
             state <= Check;
-            job_refresh <= start_refresh;
-            job_column <= candidate_column;
-            job_bank <= candidate_bank;
-            job_address <= candidate_address;
-            job_base <= sector_base;
-            job_tag <= sector_tag;
-            job_stale <= 1'b0;
-            prior_done <= 1'b0;
+            query_column <= refresh_column;
+            job_column <= refresh_column;
+            age <= '0;
           end
         end
         Check: begin
-          if (prior_access) begin
-            prior_done <= 1'b1;
-          end
-          if (!window_open || sector_start || (refresh_valid && !job_refresh)) begin
+          if (!window_open || sector_start) begin
             state <= Idle;
+            query_column <= fetch_column;
+            age <= '0;
           end else if (take) begin
             state <= Own;
+            job_bank <= lookup_bank;
+            job_address <= lookup_address;
+            job_slot <= lookup_slot;
             job_touched <= touched_seen;
             timer <= '0;
-            read_done <= 1'b0;
           end
         end
         default: begin
           if (timer != 5'd31) begin
             timer <= timer + 5'd1;
           end
-          if (posterior_access && !posterior_write) begin
-            read_done <= 1'b1;
-          end
-          if (release_job || abort) begin
+          if (commit || abort) begin
             state <= Idle;
-          end
-          if (release_job && !job_refresh && !job_stale && !sector_start) begin
-            extrinsic_column <= (extrinsic_column == 9'd287) ? 9'd0 : extrinsic_column + 9'd1;
+            query_column <= fetch_column;
+            age <= '0;
           end
         end
       endcase
     end
   end
 
-  // read data
-
-  logic         prior_pending;
-  logic         prior_arriving;
-  logic         posterior_pending;
-  logic         posterior_arriving;
-  logic         pending_row;
-  logic         arriving_row;
-  logic [767:0] prior_buffer;
-  logic [1023:0] posterior_buffer;
-  logic         prior_clock;
-  logic         posterior_clock;
+  // read data arrive two cycles after the access
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -260,187 +302,110 @@ module ldpc_window_port (
       prior_arriving <= 1'b0;
       posterior_pending <= 1'b0;
       posterior_arriving <= 1'b0;
+      prior_loaded <= 1'b0;
+      posterior_loaded <= 1'b0;
     end else begin
-      prior_pending <= prior_access & ~prior_write;
-      prior_arriving <= prior_pending;
-      posterior_pending <= posterior_access & ~posterior_write;
-      posterior_arriving <= posterior_pending;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    pending_row <= job_slot[0];
-    arriving_row <= pending_row;
-  end
-
-  ldpc_clock_gate u_prior_gate (
-    .clock      (clock),
-    .enable     (prior_arriving),
-    .reset      (~reset_n),
-    .test_enable(test_enable),
-    .gated_clock(prior_clock)
-  );
-
-  always_ff @(posedge prior_clock) begin
-    prior_buffer <= prior_data[arriving_row];
-  end
-
-  ldpc_clock_gate u_posterior_gate (
-    .clock      (clock),
-    .enable     (posterior_arriving),
-    .reset      (~reset_n),
-    .test_enable(test_enable),
-    .gated_clock(posterior_clock)
-  );
-
-  always_ff @(posedge posterior_clock) begin
-    posterior_buffer <= port_data;
-  end
-
-  // engine, one quarter a cycle while the beat queue has room, extrinsic sat8(L - P) and refresh sat8(L + N - P)
-
-  logic       engine_refresh;
-  logic       engine_zero;
-  logic       engine_waiting;
-  logic [2:0] engine_quarter;
-  logic [8:0] engine_column;
-  logic [1:0] engine_tag;
-  logic       engine_issue;
-  logic [2:0] fifo_count;
-  logic [2:0] fifo_reserved;
-  logic       stage_valid;
-  logic       stage_zero;
-  logic [1:0] stage_quarter;
-  logic [8:0] stage_column;
-  logic [1:0] stage_tag;
-  logic [255:0] stage_l;
-  logic [223:0] stage_delta;
-  logic [223:0] delta;
-  logic [255:0] selected_l;
-  logic         stage_clock;
-
-  logic [2:0] fifo_free;
-
-  assign fifo_free = 3'd4 - fifo_count - fifo_reserved;
-  assign engine_issue = engine_busy & ~engine_waiting & (engine_quarter != 3'd4) & (fifo_free != 3'd0);
-
-  // the next extrinsic job may start once the last quarters issue within two cycles, before its own data arrives
-  assign engine_finishing = engine_busy & ~engine_waiting & ~engine_refresh & ((engine_quarter == 3'd4) | ((engine_quarter == 3'd3) & (fifo_free != 3'd0)) | ((engine_quarter == 3'd2) & (fifo_free >= 3'd2)));
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      engine_busy <= 1'b0;
-      engine_waiting <= 1'b0;
-      engine_quarter <= '0;
-      engine_refresh <= 1'b0;
-      engine_zero <= 1'b0;
-      engine_column <= '0;
-      engine_tag <= '0;
-    end else begin
-      if (release_job && !job_refresh) begin
-        engine_busy <= 1'b1;
-        engine_waiting <= job_touched;
-        engine_quarter <= '0;
-        engine_refresh <= 1'b0;
-        engine_zero <= ~job_touched;
-        engine_column <= job_column;
-        engine_tag <= job_tag;
-      end else if (take && job_refresh) begin
-        engine_busy <= 1'b1;
-        engine_waiting <= touched_seen;
-        engine_quarter <= touched_seen ? 3'd0 : 3'd4;
-        engine_refresh <= 1'b1;
-        engine_zero <= 1'b0;
-        engine_column <= job_column;
-        engine_tag <= job_tag;
+      prior_pending <= prior_access & ~prior_write & ~discard;
+      prior_arriving <= prior_pending & ~discard;
+      posterior_pending <= posterior_access & ~posterior_write & ~discard;
+      posterior_arriving <= posterior_pending & ~discard;
+      if (discard || start_steps || commit || abort) begin
+        prior_loaded <= 1'b0;
+        posterior_loaded <= 1'b0;
       end else begin
+        if (prior_arriving) begin
+          prior_loaded <= 1'b1;
+        end
         if (posterior_arriving) begin
-          engine_waiting <= 1'b0;
-        end
-        if (engine_issue) begin
-          engine_quarter <= engine_quarter + 3'd1;
-        end
-        if (engine_quarter == 3'd4 && !engine_refresh && !stage_valid) begin
-          engine_busy <= 1'b0;
-        end
-        if (engine_refresh && (commit || abort)) begin
-          engine_busy <= 1'b0;
+          posterior_loaded <= 1'b1;
         end
       end
     end
   end
 
-  assign results_ready = engine_refresh & (engine_quarter == 3'd4) & ~stage_valid;
+  // steps, one quarter a cycle: extrinsic sat8(L - P) into the extrinsic buffer, refresh sat8(L + N - P) back into
+  // the work buffer, which the commit then writes
 
-  always_comb begin
-    case (engine_quarter[1:0])
-      2'd0: selected_l = posterior_buffer[255:0];
-      2'd1: selected_l = posterior_buffer[511:256];
-      2'd2: selected_l = posterior_buffer[767:512];
-      default: selected_l = posterior_buffer[1023:768];
-    endcase
-  end
+  logic       step;
+  logic       step_refresh;
+  logic       step_zero;
+  logic [1:0] step_quarter;
+  logic [3:0] step_select [8];
+  logic [3:0] new_select [8];
 
-  // a copy of the quarter count for every eight lanes keeps the select fan-out short
-  logic [1:0] quarter_copy [4];
-
-  always_ff @(posedge clock) begin
-    for (int g = 0; g < 4; g++) begin
-      if (!reset_n) begin
-        quarter_copy[g] <= '0;
-      end else if (release_job || (take && job_refresh)) begin
-        quarter_copy[g] <= '0;
-      end else if (engine_issue) begin
-        quarter_copy[g] <= quarter_copy[g] + 2'd1;
-      end
-    end
-  end
-
-  for (genvar i = 0; i < 32; i++) begin : g_delta
-    logic [5:0] prior_llr;
-    logic [5:0] new_llr;
-
-    assign prior_llr = prior_buffer[192*quarter_copy[i / 8] + 6*i +: 6];
-    assign new_llr = engine_refresh ? refresh_data[192*quarter_copy[i / 8] + 6*i +: 6] : 6'd0;
-    assign delta[7*i +: 7] = {new_llr[5], new_llr} - {prior_llr[5], prior_llr};
-  end
+  assign step = steps_left != 3'd0;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      stage_valid <= 1'b0;
+      steps_left <= '0;
+      stepped <= 1'b0;
+      step_refresh <= 1'b0;
+      step_zero <= 1'b0;
+      step_quarter <= '0;
+      for (int g = 0; g < 8; g++) begin
+        step_select[g] <= 4'd1;
+        new_select[g] <= '0;
+      end
     end else begin
-      stage_valid <= engine_issue;
+      if (abort) begin
+        steps_left <= '0;
+      end else if (start_steps) begin
+        steps_left <= 3'd4;
+      end else if (step) begin
+        steps_left <= steps_left - 3'd1;
+      end
+      if (start_refresh || commit || abort) begin
+        stepped <= 1'b0;
+      end else if (start_steps && state == Own) begin
+        stepped <= 1'b1;
+      end
+      if (start_steps) begin
+        step_refresh <= state == Own;
+        step_zero <= (state == Idle) & ~held_touched;
+      end
+      if (start_steps) begin
+        step_quarter <= '0;
+      end else if (step) begin
+        step_quarter <= step_quarter + 2'd1;
+      end
+      // the quarter also in one-hot form, a copy for every four lanes, to drive the selects straight. The selects of
+      // the new LLRs are zero outside a refresh.
+      for (int g = 0; g < 8; g++) begin
+        if (start_steps) begin
+          step_select[g] <= 4'd1;
+          new_select[g] <= {3'd0, state == Own};
+        end else if (step) begin
+          step_select[g] <= {step_select[g][2:0], step_select[g][3]};
+          new_select[g] <= {new_select[g][2:0], new_select[g][3]};
+        end
+      end
     end
   end
 
-  ldpc_clock_gate u_stage_gate (
-    .clock      (clock),
-    .enable     (engine_issue),
-    .reset      (~reset_n),
-    .test_enable(test_enable),
-    .gated_clock(stage_clock)
-  );
-
-  always_ff @(posedge stage_clock) begin
-    stage_l <= selected_l;
-    stage_delta <= delta;
-    stage_zero <= engine_zero;
-    stage_quarter <= engine_quarter[1:0];
-    stage_column <= engine_column;
-    stage_tag <= engine_tag;
-  end
-
+  logic [255:0] work [4];
+  logic [767:0] prior_buffer;
   logic [255:0] computed;
 
   for (genvar i = 0; i < 32; i++) begin : g_lane
-    logic [6:0] lane_delta;
+    logic [7:0] posterior_llr;
+    logic [5:0] prior_llr;
+    logic [5:0] new_llr;
     logic [8:0] sum;
 
-    assign lane_delta = stage_delta[7*i +: 7];
-    assign sum = {stage_l[8*i + 7], stage_l[8*i +: 8]} + {{2{lane_delta[6]}}, lane_delta};
+    always_comb begin
+      posterior_llr = '0;
+      prior_llr = '0;
+      new_llr = '0;
+      for (int k = 0; k < 4; k++) begin
+        posterior_llr = posterior_llr | ({8{step_select[i / 4][k]}} & work[k][8*i +: 8]);
+        prior_llr = prior_llr | ({6{step_select[i / 4][k]}} & prior_buffer[192*k + 6*i +: 6]);
+        new_llr = new_llr | ({6{new_select[i / 4][k]}} & refresh_data[192*k + 6*i +: 6]);
+      end
+    end
+    assign sum = {posterior_llr[7], posterior_llr} + {{3{new_llr[5]}}, new_llr} - {{3{prior_llr[5]}}, prior_llr};
 
     always_comb begin
-      if (stage_zero) begin
+      if (step_zero) begin
         computed[8*i +: 8] = 8'h00;
       end else if (!sum[8] && sum[7]) begin
         computed[8*i +: 8] = 8'h7f;
@@ -452,83 +417,158 @@ module ldpc_window_port (
     end
   end
 
-  // beat queue, head first. A refresh uses it only when empty, so its quarters land in order for the commit.
+  // work buffer: the posterior read, then for a refresh the results quarter by quarter
+  for (genvar k = 0; k < 4; k++) begin : g_work
+    logic work_clock;
+    logic result;
 
-  logic [268:0] entry [4];
-  logic         beat_taken;
-  logic         refresh_held;
-  logic [2:0]   tail;
-  logic [268:0] incoming;
+    assign result = step & step_refresh & (step_quarter == 2'(k));
 
-  assign fifo_empty = (fifo_count == 3'd0) & (fifo_reserved == 3'd0);
-  assign beat_taken = det_ext_valid & det_ext_ready;
-  assign tail = beat_taken ? fifo_count - 3'd1 : fifo_count;
-  assign incoming = {stage_tag, stage_quarter, stage_column, computed};
+    ldpc_clock_gate u_work_gate (
+      .clock      (clock),
+      .enable     (posterior_arriving | result),
+      .reset      (~reset_n),
+      .test_enable(test_enable),
+      .gated_clock(work_clock)
+    );
+
+    logic [255:0] stored;
+
+    always_ff @(posedge work_clock) begin
+      stored <= posterior_arriving ? port_data[256*k +: 256] : computed;
+    end
+
+    assign work[k] = stored;
+    assign posterior_write_data[256*k +: 256] = stored;
+  end
+
+  logic prior_clock;
+
+  ldpc_clock_gate u_prior_gate (
+    .clock      (clock),
+    .enable     (prior_arriving),
+    .reset      (~reset_n),
+    .test_enable(test_enable),
+    .gated_clock(prior_clock)
+  );
+
+  always_ff @(posedge prior_clock) begin
+    prior_buffer <= prior_data;
+  end
+
+  // extrinsic buffer: quarter 0 goes straight into the beat register at the port, quarters 1 to 3 wait in places of
+  // their own. A column starts only when both are empty, so once started it never waits for det_ext_ready.
+
+  logic [255:0] extrinsic [1:3];
+  logic [3:1]   extrinsic_valid;
+  logic [8:0]   extrinsic_column;
+  logic [1:0]   extrinsic_sector;
+  logic [1:0]   next_quarter;
+  logic         next_valid;
+  logic [255:0] next_data;
+  logic         first_beat;
+  logic         move;
+
+  assign beats_clear = (extrinsic_valid == 3'd0) & ~det_ext_valid;
+
+  for (genvar k = 1; k < 4; k++) begin : g_extrinsic
+    logic extrinsic_clock;
+
+    ldpc_clock_gate u_extrinsic_gate (
+      .clock      (clock),
+      .enable     (step & ~step_refresh & (step_quarter == 2'(k))),
+      .reset      (~reset_n),
+      .test_enable(test_enable),
+      .gated_clock(extrinsic_clock)
+    );
+
+    logic [255:0] stored;
+
+    always_ff @(posedge extrinsic_clock) begin
+      stored <= computed;
+    end
+
+    assign extrinsic[k] = stored;
+  end
+
+  // beat register at the port, filled in quarter order
+  assign first_beat = step & ~step_refresh & (step_quarter == 2'd0);
+
+  always_comb begin
+    case (next_quarter)
+      2'd1: begin
+        next_valid = extrinsic_valid[1];
+        next_data = extrinsic[1];
+      end
+      2'd2: begin
+        next_valid = extrinsic_valid[2];
+        next_data = extrinsic[2];
+      end
+      2'd3: begin
+        next_valid = extrinsic_valid[3];
+        next_data = extrinsic[3];
+      end
+      default: begin
+        next_valid = 1'b0;
+        next_data = computed;
+      end
+    endcase
+  end
+
+  assign move = next_valid & (~det_ext_valid | det_ext_ready);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      fifo_count <= '0;
-      fifo_reserved <= '0;
-      refresh_held <= 1'b0;
+      extrinsic_valid <= '0;
+      extrinsic_column <= '0;
+      extrinsic_sector <= '0;
+      next_quarter <= '0;
+      det_ext_valid <= 1'b0;
+      det_ext_column <= '0;
+      det_ext_quarter <= '0;
+      det_ext_sector <= '0;
     end else begin
-      if (engine_refresh && (commit || abort)) begin
-        fifo_count <= '0;
-        fifo_reserved <= '0;
-        refresh_held <= 1'b0;
-      end else begin
-        fifo_reserved <= fifo_reserved + {2'd0, engine_issue} - {2'd0, stage_valid};
-        fifo_count <= fifo_count + {2'd0, stage_valid} - {2'd0, beat_taken};
-        if (take && job_refresh) begin
-          refresh_held <= 1'b1;
+      for (int k = 1; k < 4; k++) begin
+        if (step && !step_refresh && step_quarter == 2'(k)) begin
+          extrinsic_valid[k] <= 1'b1;
+        end else if (move && next_quarter == 2'(k)) begin
+          extrinsic_valid[k] <= 1'b0;
         end
       end
+      if (start_walk) begin
+        extrinsic_column <= held_column;
+        extrinsic_sector <= sector_tag;
+      end
+      if (first_beat || move) begin
+        next_quarter <= next_quarter + 2'd1;
+        det_ext_valid <= 1'b1;
+        det_ext_column <= extrinsic_column;
+        det_ext_quarter <= next_quarter;
+        det_ext_sector <= extrinsic_sector;
+      end else if (det_ext_ready) begin
+        det_ext_valid <= 1'b0;
+      end
     end
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_entry
-    logic take_incoming;
-    logic take_next;
-    logic entry_clock;
-    logic [268:0] stored;
+  logic beat_clock;
 
-    assign take_incoming = stage_valid & (tail == 3'(k));
-    if (k < 3) begin : g_shift
-      assign take_next = beat_taken & (3'(k + 1) < fifo_count);
-    end else begin : g_last
-      assign take_next = 1'b0;
-    end
+  ldpc_clock_gate u_beat_gate (
+    .clock      (clock),
+    .enable     (first_beat | move),
+    .reset      (~reset_n),
+    .test_enable(test_enable),
+    .gated_clock(beat_clock)
+  );
 
-    ldpc_clock_gate u_entry_gate (
-      .clock      (clock),
-      .enable     (take_incoming | take_next),
-      .reset      (~reset_n),
-      .test_enable(test_enable),
-      .gated_clock(entry_clock)
-    );
-
-    if (k < 3) begin : g_data
-      always_ff @(posedge entry_clock) begin
-        stored <= take_incoming ? incoming : entry[k+1];
-      end
-    end else begin : g_data
-      always_ff @(posedge entry_clock) begin
-        stored <= incoming;
-      end
-    end
-
-    assign entry[k] = stored;
-    assign posterior_write_data[256*k +: 256] = stored[255:0];
+  always_ff @(posedge beat_clock) begin
+    det_ext_data <= next_data;
   end
-
-  assign det_ext_valid = (fifo_count != 3'd0) & ~refresh_held;
-  assign det_ext_data = entry[0][255:0];
-  assign det_ext_column = entry[0][264:256];
-  assign det_ext_quarter = entry[0][266:265];
-  assign det_ext_sector = entry[0][268:267];
 
   // checks
 
   owned_column_not_read: assert property (@(posedge clock) disable iff (!reset_n) (state == Own && timer < 5'd30) |-> !(lookahead_valid[0] && lookahead_column[0] == job_column));
-  refresh_in_order: assert property (@(posedge clock) disable iff (!reset_n) (commit && job_touched) |-> fifo_count == 3'd4);
+  no_overwrite: assert property (@(posedge clock) disable iff (!reset_n) !(first_beat && det_ext_valid) && !(step && !step_refresh && step_quarter != 2'd0 && extrinsic_valid[step_quarter]));
+  loads_between_steps: assert property (@(posedge clock) disable iff (!reset_n) !(posterior_arriving && steps_left > 3'd1));
 
 endmodule

@@ -18,6 +18,7 @@ module ldpc_writeback_control (
   output logic        w2_valid,
   output logic [6:0]  w2_shift,
   output logic        w3_valid,
+  output logic [8:0]  w3_column,
   output logic        w4_valid,
   output logic [8:0]  w4_column,
   output logic [2:0]  w4_bank,
@@ -29,9 +30,12 @@ module ldpc_writeback_control (
   output logic [7:0]  w4_sign_address
 );
 
-  // entries wait here from R0 until their layer is written back
+  // entries wait here from R0 until their layer is written back. A layer of w entries and the next layer's reads up
+  // to its close, at most w + 7 in all, fill at most 49.
 
-  logic [19:0] fifo_storage [64];
+  localparam int Depth = 52;
+
+  logic [19:0] fifo_storage [Depth];
   logic [5:0]  write_pointer;
   logic [5:0]  read_pointer;
   logic [6:0]  fifo_count;
@@ -43,7 +47,7 @@ module ldpc_writeback_control (
   logic [5:0]  position;
   logic        head_end;
 
-  for (genvar i = 0; i < 64; i++) begin : g_entry
+  for (genvar i = 0; i < Depth; i++) begin : g_entry
     logic entry_clock;
 
     ldpc_clock_gate u_entry_gate (
@@ -80,10 +84,10 @@ module ldpc_writeback_control (
       position <= '0;
     end else begin
       if (fifo_push) begin
-        write_pointer <= write_pointer + 6'd1;
+        write_pointer <= (write_pointer == 6'(Depth - 1)) ? 6'd0 : write_pointer + 6'd1;
       end
       if (issue) begin
-        read_pointer <= read_pointer + 6'd1;
+        read_pointer <= (read_pointer == 6'(Depth - 1)) ? 6'd0 : read_pointer + 6'd1;
       end
       fifo_count <= fifo_count + {6'd0, fifo_push} - {6'd0, issue};
       closed_layers <= closed_layers + {1'b0, close_now} - {1'b0, issue & ~in_layer};
@@ -129,7 +133,6 @@ module ldpc_writeback_control (
   logic       w2_sector;
   logic       w2_trail;
   logic       w3_trail;
-  logic [8:0] w3_column;
   logic [5:0] w3_position;
   logic [4:0] w3_layer;
   logic       w3_set_awaiting;
@@ -237,6 +240,6 @@ module ldpc_writeback_control (
 
   fifo_underflow: assert property (@(posedge clock) disable iff (!reset_n) !(issue && fifo_count == 7'd0));
   trail_at_weight: assert property (@(posedge clock) disable iff (!reset_n) w3_valid |-> w3_trail == (w3_position == w3_weight - 6'd1));
-  fifo_overflow: assert property (@(posedge clock) disable iff (!reset_n) !(fifo_push && fifo_count == 7'd64));
+  fifo_overflow: assert property (@(posedge clock) disable iff (!reset_n) !(fifo_push && fifo_count == 7'(Depth)));
 
 endmodule
