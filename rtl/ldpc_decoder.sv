@@ -142,7 +142,7 @@ module ldpc_decoder (
   logic         minima_read;
   logic         minima_write;
   logic         minima_write_window;
-  logic [4:0]   minima_layer;
+  logic [7:0]   minima_base;
   logic [3:0]   minima_word;
   logic         minima_parity;
   logic         fifo_push;
@@ -171,6 +171,10 @@ module ldpc_decoder (
   logic         r6_layer_end;
   logic         r6_parity;
 
+  logic         w4_valid;
+  logic         w4_set_awaiting;
+  logic         w4_sector;
+
   ldpc_sequencer u_sequencer (
     .clock             (clk),
     .reset_n           (reset_n),
@@ -183,6 +187,9 @@ module ldpc_decoder (
     .next_sector_tag   (next_sector_tag),
     .sector_start      (sector_start),
     .decoding          (decoding),
+    .w4_valid          (w4_valid),
+    .w4_set_awaiting   (w4_set_awaiting),
+    .w4_sector         (w4_sector),
     .window_open       (window_open),
     .sector_base       (sector_base),
     .sector_tag        (sector_tag),
@@ -212,7 +219,7 @@ module ldpc_decoder (
     .minima_read       (minima_read),
     .minima_write      (minima_write),
     .minima_write_window(minima_write_window),
-    .minima_layer      (minima_layer),
+    .minima_base       (minima_base),
     .minima_word       (minima_word),
     .minima_parity     (minima_parity),
     .fifo_push         (fifo_push),
@@ -255,13 +262,10 @@ module ldpc_decoder (
   logic [6:0]   w2_shift;
   logic         w3_valid;
   logic [8:0]   w3_column;
-  logic         w4_valid;
   logic [8:0]   w4_column;
   logic [2:0]   w4_bank;
   logic [5:0]   w4_address;
-  logic         w4_set_awaiting;
   logic         w4_set_touched;
-  logic         w4_sector;
   logic [2:0]   w4_sign_bank;
   logic [7:0]   w4_sign_address;
 
@@ -508,7 +512,7 @@ module ldpc_decoder (
     .w4_sign_address  (w4_sign_address),
     .minima_read      (minima_read),
     .minima_write     (minima_write),
-    .minima_layer     (minima_layer),
+    .minima_base      (minima_base),
     .minima_word      (minima_word),
     .minima_write_data(minima_write_data),
     .minima_load      (minima_load),

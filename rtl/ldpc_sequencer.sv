@@ -27,6 +27,9 @@ module ldpc_sequencer (
   output logic       shift_enable,
   input  logic       go,
   input  logic       bypass,
+  input  logic       w4_valid,
+  input  logic       w4_set_awaiting,
+  input  logic       w4_sector,
 
   output logic [8:0] lookahead_column [32],
   output logic [31:0] lookahead_valid,
@@ -44,7 +47,7 @@ module ldpc_sequencer (
   output logic       minima_read,
   output logic       minima_write,
   output logic       minima_write_window,
-  output logic [4:0] minima_layer,
+  output logic [7:0] minima_base,
   output logic [3:0] minima_word,
   output logic       minima_parity,
 
@@ -252,6 +255,12 @@ module ldpc_sequencer (
       offset_latched <= 3'd1;
     end else begin
       sector_start <= go & ~active;
+
+      // the sector's first final write closes its window, because the output may read that column from then on
+      if (w4_valid && w4_set_awaiting && (w4_sector == sector_parity)) begin
+        window_open <= 1'b0;
+      end
+
       if (go) begin
         if (!active) begin
           active <= 1'b1;
@@ -329,7 +338,16 @@ module ldpc_sequencer (
   assign minima_write_window = (position >= 6'd8) & (position <= 6'd16);
   assign minima_write = go & minima_write_window;
   assign minima_read = go & (position >= 6'd20) & (position <= 6'd28);
-  assign minima_layer = minima_write_window ? previous_layer : next_layer;
+  // the word bases of both layers are registered, as the store is not used in the first positions of a layer
+  logic [7:0] previous_base;
+  logic [7:0] next_base;
+
+  always_ff @(posedge clock) begin
+    previous_base <= {previous_layer, 3'b000} + {3'b000, previous_layer};
+    next_base <= {next_layer, 3'b000} + {3'b000, next_layer};
+  end
+
+  assign minima_base = minima_write_window ? previous_base : next_base;
   assign minima_word = minima_write_window ? 4'(position - 6'd8) : 4'(position - 6'd20);
   assign minima_parity = previous_layer[0];
 
