@@ -20,7 +20,7 @@ module ldpc_message_store (
 
   input  logic         minima_read,
   input  logic         minima_write,
-  input  logic [4:0]   minima_layer,
+  input  logic [7:0]   minima_base,
   input  logic [3:0]   minima_word,
   input  logic [255:0] minima_write_data,
   output logic         minima_load,
@@ -172,7 +172,7 @@ module ldpc_message_store (
   end
 
   always_ff @(posedge clock) begin
-    minima_address <= {minima_layer, 3'b000} + {3'b000, minima_layer} + {4'd0, minima_word};
+    minima_address <= minima_base + {4'd0, minima_word};
     minima_reading_word <= minima_word;
     minima_load_word <= minima_reading_word;
   end

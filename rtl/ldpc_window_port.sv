@@ -421,12 +421,22 @@ module ldpc_window_port (
   for (genvar k = 0; k < 4; k++) begin : g_work
     logic work_clock;
     logic result;
+    logic load;
+
+    // a copy of the arrival for each quarter keeps the select fan-out short
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        load <= 1'b0;
+      end else begin
+        load <= posterior_pending & ~discard;
+      end
+    end
 
     assign result = step & step_refresh & (step_quarter == 2'(k));
 
     ldpc_clock_gate u_work_gate (
       .clock      (clock),
-      .enable     (posterior_arriving | result),
+      .enable     (load | result),
       .reset      (~reset_n),
       .test_enable(test_enable),
       .gated_clock(work_clock)
@@ -435,7 +445,7 @@ module ldpc_window_port (
     logic [255:0] stored;
 
     always_ff @(posedge work_clock) begin
-      stored <= posterior_arriving ? port_data[256*k +: 256] : computed;
+      stored <= load ? port_data[256*k +: 256] : computed;
     end
 
     assign work[k] = stored;
