@@ -1,5 +1,16 @@
 set_units -time ps -capacitance fF
 
+# revision: B0 takes the raised hold margin and the tighter transition limit of the A0 correlation
+if {[info exists ::REVISION]} {
+    set revision $::REVISION
+} elseif {[info exists ::env(REVISION)]} {
+    set revision $::env(REVISION)
+} else {
+    set revision A0
+}
+set hold_uncertainty [dict get {A0 5 B0 10} $revision]
+set max_transition [dict get {A0 120 B0 90} $revision]
+
 set shift_period 10000
 set port_delay [expr {0.3 * $shift_period}]
 set apb_chains {31}
@@ -8,7 +19,7 @@ set apb_chains {31}
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name apb_clk -period $shift_period [get_ports apb_clk]
 set_clock_uncertainty -setup 21 [all_clocks]
-set_clock_uncertainty -hold 5 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # test_mode high takes the reset synchronizers out of the reset paths
 set_case_analysis 1 [get_ports test_mode]
@@ -18,7 +29,7 @@ set_case_analysis 1 [get_ports scan_en]
 # environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [concat [all_inputs] [all_outputs]]
-set_max_transition 120 [current_design]
+set_max_transition $max_transition [current_design]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
