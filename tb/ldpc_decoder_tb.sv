@@ -842,18 +842,35 @@ module ldpc_decoder_tb;
     expect_register(SECTORS_ADDRESS, 4, "SECTORS after apb_rst_n", 32'h0000_FFFF);
   endtask
 
+  // the window is open from the first R0 to the last R0 of iteration K, or to the sector's first final write if
+  // that comes earlier (iterations of K or fewer)
+  function automatic longint window_close(int iterations, int window);
+    longint last_read;
+    longint final_write;
+    last_read = longint'(window) * ITERATION_CYCLES - 1;
+    final_write = earliest_final_write(iterations);
+    return final_write >= 0 && final_write < last_read ? final_write : last_read;
+  endfunction
+
   function automatic void check_window(sector_record s);
     longint span;
     longint nominal;
     span = s.last_extrinsic_cycle - s.first_extrinsic_cycle;
-    nominal = longint'(s.window) * ITERATION_CYCLES;
-    if (s.first_extrinsic_cycle < 0)
+    if (s.first_extrinsic_cycle < 0) begin
       fail($sformatf("%s: no extrinsic beat", s.label));
-    else if (span < nominal - 200 || span > nominal + 60)
-      fail($sformatf("%s: extrinsics span %0d cycles, expected a window of %0d iterations (%0d cycles)", s.label, span,
-                     s.window, nominal));
+      return;
+    end
+    if (!code_ready) begin
+      fail($sformatf("%s: no code description to give the window length", s.label));
+      return;
+    end
+    nominal = window_close(s.iterations, s.window) + 1;
+    if (span < nominal - 200 || span > nominal + 60)
+      fail($sformatf("%s: extrinsics span %0d cycles, expected a window of %0d cycles (%0d iterations, K %0d)", s.label,
+                     span, nominal, s.iterations, s.window));
     else
-      note($sformatf("%s: extrinsics span %0d cycles for a window of %0d iterations", s.label, span, s.window));
+      note($sformatf("%s: extrinsics span %0d cycles for a window of %0d cycles (%0d iterations, K %0d)", s.label, span,
+                     nominal, s.iterations, s.window));
   endfunction
 
   // registers, clamping and latching at sector start
@@ -1811,8 +1828,9 @@ module ldpc_decoder_tb;
 
   // close drop: a refresh whose gather completes in the cycle of the close is dropped and counted, and
   // det_llr_ready stays free for the next sector. The close is known at the ports only within the start window of
-  // the sector, so the last quarter is moved by bisection to the last cycle in which the block still gathers it,
-  // which is taken as the cycle of the close, and then sent there once more.
+  // the sector, and a sector that finds the pipeline idle starts a few cycles after its last first-pass beat. The last
+  // quarter is therefore moved by bisection from the earliest possible close to the last cycle in which the block
+  // still gathers it, which is taken as the cycle of the close, and then sent there once more.
   task automatic protocol_close_drop();
     case_vectors vectors;
     sector_record s[6];
@@ -1820,16 +1838,26 @@ module ldpc_decoder_tb;
     logic [191:0] data[5][4];
     logic [31:0] value;
     logic [31:0] counted;
+    longint close_cycles;
+    longint final_write;
     longint close[5];
-    longint arrival[5];
+    longint close_latest[5];
+    longint arrival[5][4];
+    longint latest_start;
     int offset[5];
     int dropped[5];
+    int earliest_offset;
+    int latest_offset;
     int low;
     int high;
     int column;
     int next;
     int taken;
+    int after;
+    int straddled;
+    int gathered;
     bit telling[5];
+    bit allowed;
     bit ok;
 
     vectors = load_case("noisy_8it");
@@ -1837,6 +1865,8 @@ module ldpc_decoder_tb;
       return;
     begin_case("close drop: 2 iterations, K 1, last refresh quarter moved over the close");
     write_config(2, 1, vectors.offset);
+    close_cycles = window_close(2, 1);
+    final_write = earliest_final_write(2);
     column = -1;
     for (int k = 0; k < COLUMNS - 64 && column < 0; k++)
       if (read_entry(64 + (k + 37 * seed) % (COLUMNS - 64), 4) <= 1020)
@@ -1860,28 +1890,31 @@ module ldpc_decoder_tb;
     end
     detector.sector(s[0]);
 
-    // offsets from the latest possible last R0 of iteration 1; a gather completed after the close leaves the
-    // partial column and the last beat to be counted, two in all
-    low = -15;
-    high = 1;
+    // offsets from the earliest possible close; a gather completed after the close leaves the partial column and
+    // the last beat to be counted, two in all
+    earliest_offset = -3;
+    latest_offset = 13;
+    low = earliest_offset;
+    high = latest_offset;
     counted = 0;
     for (int n = 0; n < 5; n++) begin
       offset[n] = n < 4 ? (low + high) / 2 : low;
       wait_start(s[n], cycle + 4 * ITERATION_CYCLES, "close drop", ok);
       if (!ok)
         return;
-      close[n] = start_latest(s[n]) + ITERATION_CYCLES - 1;
+      close[n] = start_earliest(s[n]) + close_cycles;
       taken = detector.accepted_refresh;
       split_refresh(s[n], column, data[n], close[n] - 36, close[n] + offset[n]);
 
       // the next first pass keeps off the link around the close, so the last quarter goes in its planned cycle
       feed_columns(s[n + 1], 0, close[n] - 40, next);
-      send_columns(s[n + 1], next, COLUMNS - 1, close[n] + 12);
+      send_columns(s[n + 1], next, COLUMNS - 1, close[n] + latest_offset + 12);
       wait_refresh(taken + 4, close[n] + 200, "close drop", ok);
       if (!ok)
         return;
-      arrival[n] = detector.last_refresh_cycle;
-      while (cycle < close[n] + 40)
+      for (int q = 0; q < 4; q++)
+        arrival[n][q] = detector.refresh_cycles[taken + q];
+      while (cycle < start_latest(s[n]) + close_cycles + 40)
         @(posedge clk);
       settle_status();
       apb_read(DROP_REFRESH_ADDRESS, value);
@@ -1889,35 +1922,67 @@ module ldpc_decoder_tb;
       counted = value;
       if (n < 4) begin
         if (dropped[n] >= 2)
-          high = int'(arrival[n] - close[n]);
+          high = int'(arrival[n][3] - close[n]);
         else
-          low = int'(arrival[n] - close[n]);
+          low = int'(arrival[n][3] - close[n]);
       end
-      note($sformatf("close drop: %s started at cycles %0d to %0d, last R0 of iteration 1 at cycles %0d to %0d, last quarter at cycle %0d (%0d from the latest), DROP_REFRESH up by %0d",
-                     s[n].label, start_earliest(s[n]), start_latest(s[n]), start_earliest(s[n]) + ITERATION_CYCLES - 1,
-                     close[n], arrival[n], arrival[n] - close[n], dropped[n]));
+      note($sformatf("close drop: %s started at cycles %0d to %0d, close at cycles %0d to %0d, refresh quarters at cycles %0d, %0d, %0d and %0d (the last %0d from the earliest close), DROP_REFRESH up by %0d",
+                     s[n].label, start_earliest(s[n]), start_latest(s[n]), close[n], start_latest(s[n]) + close_cycles,
+                     arrival[n][0], arrival[n][1], arrival[n][2], arrival[n][3], arrival[n][3] - close[n], dropped[n]));
     end
     finish_sectors(6, cycle + 5 * ITERATION_CYCLES, "close drop", ok);
     if (!ok)
       return;
 
-    note($sformatf("close drop: the last quarter is still gathered %0d cycles from the latest possible close and dropped at %0d",
-                   low, high));
+    // column 0 leaves on dec after its final write, which bounds the start more closely than the first extrinsic beat
     for (int n = 0; n < 5; n++) begin
-      note($sformatf("close drop: %s (last quarter at %0d) decoded as %s%s", s[n].label, arrival[n] - close[n],
-                     matched_options(s[n]), telling[n] ? string'("") : string'(" (the two cannot be told apart)")));
-      if (dropped[n] > 2)
-        fail($sformatf("close drop: one refresh column raised DROP_REFRESH by %0d", dropped[n]));
-      if (arrival[n] > close[n] && dropped[n] != 2)
-        fail($sformatf("close drop: the last quarter of the refresh of column %0d at cycle %0d, after the latest possible close at cycle %0d, raised DROP_REFRESH by %0d, expected 2",
-                       column, arrival[n], close[n], dropped[n]));
+      latest_start = start_latest(s[n]);
+      if (s[n].first_output_cycle >= 0 && s[n].first_output_cycle - final_write - 1 < latest_start)
+        latest_start = s[n].first_output_cycle - final_write - 1;
+      close_latest[n] = latest_start + close_cycles;
+    end
+
+    note($sformatf("close drop: the last quarter is still gathered %0d cycles from the earliest possible close and dropped at %0d",
+                   low, high));
+    straddled = 0;
+    gathered = 0;
+    for (int n = 0; n < 5; n++) begin
+      note($sformatf("close drop: %s (last quarter at %0d, the close at most %0d cycles after the earliest) decoded as %s%s",
+                     s[n].label, arrival[n][3] - close[n], close_latest[n] - close[n], matched_options(s[n]),
+                     telling[n] ? string'("") : string'(" (the two cannot be told apart)")));
+      if (dropped[n] >= 2)
+        straddled++;
+      else
+        gathered++;
+
+      // each beat after the close counts once, and a column held at the close once more
+      allowed = 0;
+      for (longint c = close[n] - 1; c <= close_latest[n] + 1 && !allowed; c++) begin
+        after = 0;
+        for (int q = 0; q < 4; q++)
+          if (arrival[n][q] > c)
+            after++;
+        if (after == 0)
+          allowed = dropped[n] <= 1;
+        else if (after < 4)
+          allowed = dropped[n] == after + 1;
+        else
+          allowed = dropped[n] == 4;
+      end
+      if (!allowed)
+        fail($sformatf("close drop: the refresh of column %0d with quarters at cycles %0d, %0d, %0d and %0d, and the close at cycles %0d to %0d, raised DROP_REFRESH by %0d, not one for each beat after the close and one for a column held at the close",
+                       column, arrival[n][0], arrival[n][1], arrival[n][2], arrival[n][3], close[n], close_latest[n],
+                       dropped[n]));
       if (telling[n] && dropped[n] > 0 && !s[n].option_alive[1])
         fail($sformatf("close drop: the refresh of column %0d complete at cycle %0d was counted as dropped but changed the decoded data",
-                       column, arrival[n]));
+                       column, arrival[n][3]));
       if (telling[n] && dropped[n] == 0 && !s[n].option_alive[0])
         fail($sformatf("close drop: the refresh of column %0d complete at cycle %0d was neither applied nor counted",
-                       column, arrival[n]));
+                       column, arrival[n][3]));
     end
+    if (straddled == 0 || gathered == 0)
+      fail($sformatf("close drop: the last quarter was %s in every sector, so it never met the close between %0d and %0d cycles from the earliest possible close",
+                     gathered == 0 ? string'("dropped") : string'("gathered"), earliest_offset, latest_offset));
     end_case("close drop");
   endtask
 

@@ -727,6 +727,7 @@ package ldpc_testbench_pkg;
     int accepted_first_pass;
     int accepted_refresh;
     longint last_refresh_cycle;
+    longint refresh_cycles[$];
     longint refresh_complete[int];
     longint first_pass_complete[int];
     longint worst_wait;
@@ -789,6 +790,7 @@ package ldpc_testbench_pkg;
       end else begin
         accepted_refresh++;
         last_refresh_cycle = cycle;
+        refresh_cycles.push_back(cycle);
       end
       current = null;
       if (gap_percent > 0 && random_range(0, 99) < gap_percent)
