@@ -66,11 +66,18 @@ set_output_delay {*}$clk_edge -max 355 $dec_outputs
 set_output_delay {*}$clk_edge -min 0 $dec_outputs
 
 # clk: reset
-# rst_n is asserted asynchronously, and one clk period bounds its way to the synchronizer clears and the
-# outputs it forces low. Registers that the synchronized reset clears take it on a later edge, so their
-# data pins are left to the released path.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] \
-    -to [concat [all_registers -async_pins] [get_ports {det_llr_ready det_ext_valid dec_valid}]]
+# rst_n is asserted asynchronously, and one clk period bounds its way to the synchronizer clears.
+# Registers that the synchronized reset clears take it on a later edge, so their data pins are left
+# to the released path.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+# The outputs that rst_n forces low must fall within one clk period less their output budget. That
+# budget counts from the mean clock arrival at the port registers, so the bound adds the arrival back.
+# With several corners loaded the slow one's arrival is taken, as it is the larger.
+if {[catch {mean_clock_arrival clk} clk_arrival]} {
+    set clk_arrival [mean_clock_arrival clk slow]
+}
+set_max_delay [expr {$clk_period + $clk_arrival}] -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_ports {det_llr_ready det_ext_valid dec_valid}]
 # rst_n is released through the synchronizer, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 
@@ -83,10 +90,14 @@ set_output_delay {*}$apb_edge -max 2200 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # apb_clk: reset
-# apb_rst_n is asserted asynchronously, and one apb_clk period bounds its way to the synchronizer clears
-# and apb_pready, as for rst_n
-set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n] \
-    -to [concat [all_registers -async_pins] [get_ports apb_pready]]
+# apb_rst_n is asserted asynchronously, and one apb_clk period bounds its way to the synchronizer
+# clears, and to apb_pready with the clock arrival added back as for rst_n
+set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n] -to [all_registers -async_pins]
+if {[catch {mean_clock_arrival apb_clk} apb_arrival]} {
+    set apb_arrival [mean_clock_arrival apb_clk slow]
+}
+set_max_delay [expr {$apb_period + $apb_arrival}] -ignore_clock_latency -from [get_ports apb_rst_n] \
+    -to [get_ports apb_pready]
 # apb_rst_n is released through the synchronizer, so it has no hold requirement
 set_false_path -hold -from [get_ports apb_rst_n]
 
