@@ -52,6 +52,9 @@ STEPS_floorplan := floorplan scan_swap pdn
 STEPS_place := place
 STEPS_cts := cts
 STEPS_route := route
+# A0's first full pass goes through detailed routing with its global-route misses reported, not
+# stopped at, so that every miss shows at sign-off; signoff/pending lists them.
+export ROUTE_GATE := report
 STEPS_finish := finish
 LAYOUT_STEPS := $(foreach stage,$(STAGES),$(STEPS_$(stage)))
 

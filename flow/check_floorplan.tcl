@@ -41,11 +41,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# utilization: cells, taps and macros over the core, and the floorplan's own setting
+# utilization: cells, taps and macros over the core, fill left out, and the floorplan's own setting
 if {"utilization" in $groups} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]

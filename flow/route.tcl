@@ -1,0 +1,145 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] read_libraries.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+source $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS_DIR)
+set period 714.0
+
+set extract_options {}
+if {[info exists ::env(TOOL_HOOKS)]} {
+  source $::env(TOOL_HOOKS)/route.tcl
+}
+
+# overflow of a congestion report in tracks, the most on one gcell edge, and a map of it in 20 um
+# squares (north up, digits 1 to 9 for up to 9 tracks, # for more)
+proc congestion_map {report map_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin 20.0
+  set die [$block getDieArea]
+  set columns [expr {int(ceil([$die dx] / double($dbu) / $bin))}]
+  set rows [expr {int(ceil([$die dy] / double($dbu) / $bin))}]
+  set overflow [dict create]
+  set total 0
+  set most 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    foreach {-> excess x y} [regexp -all -inline {congestion:(\d+)\s*bbox = \(([\d.]+), ([\d.]+)\)} $text] {
+      dict incr overflow [expr {int($x / $bin)}],[expr {int($y / $bin)}] $excess
+      incr total $excess
+      set most [expr {max($most, $excess)}]
+    }
+  }
+  set map [open $map_file w]
+  puts $map "global route overflow $total tracks over [dict size $overflow] squares of $bin um, at most $most on one gcell edge"
+  for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
+    set line ""
+    for {set column 0} {$column < $columns} {incr column} {
+      set value [expr {[dict exists $overflow $column,$row] ? [dict get $overflow $column,$row] : 0}]
+      append line [expr {$value == 0 ? "." : $value > 9 ? "#" : $value}]
+    }
+    puts $map $line
+  }
+  close $map
+  return [list $total $most]
+}
+
+# layers
+# Signals use M2 to M7: M1 holds the cells' pins and rails, and the router still reaches them
+# there. The upper clock levels and the trunk take M6 and M7. M2 keeps a quarter of its capacity
+# back for pin access and the layers above it a tenth. With a quarter everywhere, the first route
+# overflowed by 22,900 tracks, all horizontal, along the top of the lane band under the posterior
+# tier and across its middle. With M4 and M6 eased alone, the clock tree's gates and the hold
+# buffers brought 1,600 tracks of overflow back, half of it vertical, in the same band. Every
+# edge over the reserve still had free tracks.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M7 0.1
+
+# global route
+global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt
+lassign [congestion_map $reports/congestion.rpt $reports/congestion_map.rpt] overflow most
+estimate_parasitics -global_routing
+set setup [sta::worst_slack -max]
+puts [format "global route: overflow %d tracks, setup %.1f ps, hold %.1f ps" $overflow $setup [sta::worst_slack -min]]
+
+# repair on the global routes, only where they lost what placement had
+if {$setup < 0 || [sta::worst_slack -min] < 0} {
+  global_route -start_incremental
+  repair_design -slew_margin 17
+  repair_timing -setup
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  lassign [congestion_map $reports/congestion.rpt $reports/congestion_map.rpt] overflow most
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack -max]
+  puts [format "global route after repair: overflow %d tracks, setup %.1f ps, hold %.1f ps" \
+    $overflow $setup [sta::worst_slack -min]]
+}
+report_checks -path_delay max -group_path_count 30 -format summary > $reports/global_route_paths.rpt
+report_tns
+
+# Detailed routing takes 20 minutes, so it starts only on a global route whose gcell edges
+# exceed the reserve by one track at most, which the router takes from the reserve, and within a
+# third of a period of setup. A wider miss needs a new placement or RTL, which routing can't give.
+# A run that must reach a layout anyway (a first full pass) sets ROUTE_GATE=report, and the misses
+# then stand in its record instead of stopping it.
+set gate [expr {[info exists ::env(ROUTE_GATE)] ? $::env(ROUTE_GATE) : "stop"}]
+if {$gate ne "stop"} {
+  proc gate_error {message} { puts "route gate: $message" }
+} else {
+  proc gate_error {message} { error $message }
+}
+if {$most > 1} {
+  write_db $::env(OUT)_global.odb
+  gate_error "global routing leaves $overflow tracks of overflow, up to $most on one gcell edge (map in $reports/congestion_map.rpt)"
+}
+if {$setup < -$period / 3} {
+  write_db $::env(OUT)_global.odb
+  gate_error [format "setup misses by %.1f ps on the global routes (paths in %s)" $setup $reports/global_route_paths.rpt]
+}
+
+# antennas
+# The kit's LEF has no antenna rules and no diode cell, so the check finds nothing. It stays in
+# case a later kit brings rules.
+if {[check_antennas -report_file $reports/antenna.rpt] > 0} {
+  repair_antennas
+}
+
+# detailed route
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $reports/drc.rpt]} {
+  set file [open $reports/drc.rpt]
+  set violations [regexp -all {violation type} [read $file]]
+  close $file
+}
+puts "detailed route: $violations violations"
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_verilog $::env(OUT).v
+
+# timing on the extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$extract_options
+report_design_area
+foreach corner $corners {
+  report_checks -corner $corner -path_delay max -group_path_count 30 -format summary > $reports/setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 30 -format summary > $reports/hold_$corner.rpt
+}
+report_tns
+report_tns -min
+write_timing_summary $reports/timing.txt
+set file [open $reports/timing.txt a]
+puts $file "router_violations $violations"
+close $file
