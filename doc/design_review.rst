@@ -2,45 +2,72 @@ Kayagum-LDPC design review
 ==========================
 
 The architecture plan was reviewed before design work by working concrete cases through it (DR-1 to DR-29), and
-the specification was reviewed again after the fixes (SR-1 to SR-5). Each finding below has a failing case, and
-the design follows the fix given. Serious findings corrupt data, lose throughput or break a target, and minor ones
-are gaps in the rules.
+the specification was reviewed again after the fixes (SR-1 to SR-5). The Murphi models of the ordering protocol
+then found four more cases (OM-1 to OM-4), which the *Ordering protocol models* describe. Each finding below has
+a failing case, and the design follows the fix given. Serious findings corrupt data, hang the block, lose
+throughput or break a target, and minor ones are gaps in the rules.
 
-The last column names the checks that cover each finding. The testbench is being written, so the runs named
-there are the planned ones, and the column is to be checked against the bench once its runs exist.
+The last column names the checks that cover each finding. These checks exist:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 20 80
 
    * - Check
      - What it covers
-   * - exact
-     - Testbench run. Bit-exact decode of several sectors against the reference model, over iterations that hold
-       each weight step of the code, with cases at the rails of the fixed-point ranges.
    * - workload
-     - Testbench run. Line-rate first-pass LLRs, refresh traffic, eight iterations, prints
-       ``FIGURE sector_cycles``.
+     - Testbench run, case ``noisy_8it``. Three sectors of eight iterations, first-pass LLRs at the line rate and
+       each extrinsic column sent back as an unchanged refresh. Prints ``FIGURE sector_cycles`` and fails above
+       9,216.
+   * - exact
+     - Testbench runs on the cases ``zero_2it``, ``rails_1it`` and ``offset_2it``. Bit-exact decode against the
+       reference model, with LLRs at the rails of the fixed-point ranges and an offset of 3.
    * - backpressure
-     - Testbench run. Random ``dec_ready`` and ``det_ext_ready``, so that bubbles shift the schedule.
-   * - refresh, extrinsic
-     - Testbench runs. Window-port traffic in the first iteration, after reset and in steady state, K from 1 to 6.
+     - Testbench run, seed 2. Random gaps on ``det_llr_valid``, ``det_ext_ready`` and ``dec_ready``, and long holds
+       of each: 1,500 cycles inside a first pass, 3,000 cycles across a window close, 3,000 cycles inside an output
+       and 1,200 cycles across a hand-over.
+   * - refresh
+     - Testbench run. Unchanged refreshes through the window, a column sent wrong and set right by a refresh before
+       its first touch, and a changed refresh checked against each point where it may land.
+   * - extrinsic
+     - Testbench run, case ``noisy_1it``. Order, tags and values of the extrinsic beats against the model's states
+       of each column, with random ``det_ext_ready``.
    * - reset
-     - Testbench run. Each reset alone in mid-traffic, and a transfer in the first cycle after each release.
+     - Testbench run. ``rst_n`` in mid-traffic with a beat offered, the first transfer after its release,
+       ``apb_rst_n`` in an access phase and a write set up at its release.
    * - registers
-     - Testbench run. APB access, CONFIG written in mid-sector, out-of-range fields.
+     - Testbench run. Reset values, CONFIG fields, read-only and unmapped addresses, clamped values, a write in
+       mid-sector, STATUS in and after the window, the length of the window, and a line-rate first pass during a
+       window of 6.
    * - drops
-     - Testbench run. Each dropped-and-counted case and its counter.
+     - Testbench run. Each dropped-and-counted case of the *Kayagum-LDPC interface* with its counter, a short sector
+       closed by the next tag and filled with zeros, and a late refresh of the previous sector.
    * - ordering
-     - Testbench run. The counterexamples of the Murphi models in the *Ordering protocol models*.
-   * - four-state reset
-     - Four-state simulation in which no control output is unknown after reset.
-   * - scan shift
-     - Scan shift simulation through each chain.
-   * - gen_code.py
-     - The generator's checks in the *Kayagum-LDPC design plan* (section Generator), and the planted matrices of ``plant_faults.py``.
-   * - runs/
-     - The run record of the named stage.
+     - Testbench run. A hand-over under output back-pressure, refreshes aimed at the look-ahead boundary with one
+       changed refresh among them, and a refresh of the column that the extrinsic walk is about to read.
+   * - protocol
+     - Testbench run. The models' counterexamples as directed cases at the ports: the extrinsic tag across a sector
+       start, the slot release at the close, the look-ahead boundary, a refresh gathered in the cycle of the close,
+       the early close with 2 and with 1 iteration, and the hand-over under long output back-pressure.
+   * - generator
+     - The checks of ``scripts/gen_code.py`` in the *Kayagum-LDPC design plan* (section Generator), the operand
+       port check included, and the planted matrices in ``tests/gen/`` (read before write-back, read one cycle
+       early, late output, 4-cycle), each of which must fail its own rule.
+   * - Murphi models
+     - The ``message`` and ``cycle`` models of the *Ordering protocol models*, which must report no error.
+   * - planted copies
+     - The six copies of the models (``planted-lookahead``, ``planted-output``, ``literal-bank``,
+       ``literal-close``, ``literal-tag``, ``literal-slots``), each of which must fail with its own message.
+   * - floorplan check
+     - The flow's check of the floorplan and the scan chains.
+   * - placement record
+     - The run record *Placement runs r1 to r7: the lane band and the macro arrangement*.
+   * - synthesis record
+     - The run record *Synthesis cell count and the lane count*.
+
+The twelve testbench runs pass on the frozen RTL. These checks have not run yet: a four-state simulation of the
+reset, a scan shift simulation through each chain, and the sign-off checks of setup timing, static IR drop and
+clock-domain crossing. The first clock tree and the first routed A0 have no run record yet.
 
 .. list-table::
    :header-rows: 1
@@ -57,14 +84,14 @@ there are the planned ones, and the column is to be checked against the bench on
      - serious
      - The last Q of each layer stays in a trail register of its parity, and the generator checks the operand port
        cycle by cycle. Refined by SR-5.
-     - gen_code.py, exact
+     - generator, exact
    * - DR-2
      - At a 42-to-41 step the last circulant of one layer and the first of the next reach W0 together, so W5 writes
        two columns and two edge-sign words in one cycle.
      - serious
      - Elastic write-back start with one layer in W0 a cycle. Latency w+11, or w+12 after a 42-to-41 step, within
        w+13.
-     - gen_code.py, exact
+     - generator, exact
    * - DR-3
      - With one write-back minima set and two 41-layers in a row, layer l+1 closes and overwrites the set one cycle
        before layer l forms its last R_new.
@@ -77,19 +104,20 @@ there are the planned ones, and the column is to be checked against the bench on
      - serious
      - The generator runs the real schedule and checks each pair of touches at any distance, the wrap included. No
        column lies in two consecutive layers.
-     - gen_code.py with the planted read before write-back
+     - generator with the planted read before write-back
    * - DR-5
      - The window port takes a column one cycle before a layer read of it. The read stalls, and with about 1.3% of
        refreshes doing so a sector takes more than 9,216 cycles.
      - serious
-     - The window port takes only columns outside the 32-entry look-ahead and never stalls a layer read.
-     - workload, refresh
+     - A refresh takes only columns outside the 32-entry look-ahead, and an extrinsic read takes no ownership. The
+       window port never stalls a layer read.
+     - workload, refresh, ordering, protocol
    * - DR-6
      - With K = 1 an extrinsic of a column not yet touched in the sector returns the previous sector's posterior
        minus the new prior (X after reset), and a refresh writes that value back before the output has read it.
      - serious
-     - A touched flag for each column. Before the first touch the extrinsic is 0 and a refresh writes the prior
-       only.
+     - A touched flag for each column, cleared at each sector start and set by the column's first write-back in the
+       sector. Before it the extrinsic is 0 and a refresh writes the prior only.
      - extrinsic, refresh
    * - DR-7
      - With K = 2 the next sector's column 234 takes the slot of column 10. An APB write of K = 7 then reopens the
@@ -103,28 +131,28 @@ there are the planned ones, and the column is to be checked against the bench on
        ``det_llr_ready`` stays low for 896 cycles and blocks refreshes too.
      - serious
      - K limited to 1 to 6, 7 acting as 6.
-     - workload with K = 6, registers
+     - registers (a line-rate first pass during a window of 6)
    * - DR-9
      - ``rst_n`` falls just after an edge with a beat offered, and the beat is taken while the block resets. A
        gather register behind a closed clock gate keeps stale quarters through reset.
      - serious
      - Ready and valid outputs forced low as reset asserts, clock-gate enables forced on in reset, clock running in
        reset.
-     - reset, four-state reset
+     - reset, four-state reset (not run yet)
    * - DR-10
      - Twelve macro columns across the core leave 52 to 60 um for the lanes, while two plain rotates put 4,064 wires
        across the lane array's middle, which needs at least 87 um.
      - serious
      - Tiered arrangement (posterior north, operand, sign and minima south, prior ring west), judged at placement by
        the wires across the middle. The folded lane order of the first fix is replaced by the split rotate (SR-4).
-     - runs/ placement record with congestion map and picture
+     - placement record
    * - DR-11
      - After A0 repair about 3,300 SRAM input nets and the shift endpoints sit near zero hold slack, so B0's extra
        5 ps touches more than 2,400 instances, over 3%.
      - serious
      - A0 repair keeps about 5 ps of hold margin and a 100 ps slew target. The first routed A0 counts the endpoints
        under 10 ps of hold slack and the nets above 90 ps.
-     - runs/ first routed A0
+     - record of the first routed A0 (none yet)
    * - DR-12
      - Q and the extrinsic need 9 bits but have 8.
      - minor
@@ -134,7 +162,7 @@ there are the planned ones, and the column is to be checked against the bench on
      - The posterior bank rule was not stated.
      - minor
      - Stated and checked by the generator. R0 stalls a read whose bank is written in that cycle.
-     - gen_code.py, backpressure
+     - generator, backpressure
    * - DR-14
      - A bypassed read still went to the bank being written. In iteration 1 a column shared by layers 27 and 0 could
        take the bypass from the previous sector.
@@ -155,7 +183,7 @@ there are the planned ones, and the column is to be checked against the bench on
      - Ties in the output order could stall the hand-over by 30 cycles.
      - minor
      - Columns numbered by first layer, then position. The generator checks the output deadlines.
-     - gen_code.py, workload
+     - generator with the planted late output, workload
    * - DR-18
      - A sector could start before all its priors had arrived.
      - minor
@@ -176,7 +204,7 @@ there are the planned ones, and the column is to be checked against the bench on
      - The iteration count lowered below the current iteration, or an offset crossing bit by bit.
      - minor
      - Settings cross by a handshake and are latched at each sector start.
-     - registers, sign-off clock-domain crossing check
+     - registers, sign-off clock-domain crossing check (not run yet)
    * - DR-22
      - R_old was forced to zero only on a column's first read.
      - minor
@@ -186,35 +214,38 @@ there are the planned ones, and the column is to be checked against the bench on
      - A scan chain could end on a synchronizer's first stage.
      - minor
      - Stated as a stitching rule.
-     - scan shift, CI floorplan and scan check
+     - floorplan check, scan shift (not run yet)
    * - DR-24
      - The ROM read and the scoreboard lookup come to about 790 ps in one cycle.
      - minor
      - The ROM is read one stage or more ahead of R0.
-     - sign-off setup timing, runs/ first synthesis
+     - synthesis record, sign-off setup timing (not run yet)
    * - DR-25
      - A bottom-up count gives 88,000 to 117,000 synthesized cells against about 110,000 that sign-off fits on
        this machine.
      - minor
-     - Count at the first full-size synthesis. If it is over, the lane count goes down within the allowed 64 to
-       128, not the function.
-     - runs/ first synthesis
+     - Counted at the first full-size synthesis and at the freeze, both above the estimate and above what one
+       sign-off run fits on this machine. The lane count stays at 128, because 64 lanes would double the iteration
+       time and miss the sector time. The RTL was trimmed instead, and the count stays listed in sign-off as a
+       miss against the estimate.
+     - synthesis record
    * - DR-26
      - Clock insertion from the south-west corner comes to about 355 to 373 ps against 380.
      - minor
-     - A placed LVT trunk on M6 and M7 with double width and spacing, measured at the first clock tree, with the
-       SLVT share watched.
-     - runs/ first clock tree
+     - A placed LVT trunk on M6 and M7 under a non-default rule, measured at the first clock tree, with the SLVT
+       share watched.
+     - record of the first clock tree (none yet)
    * - DR-27
      - One register beside the pins cannot serve a bus that spans several macros.
      - minor
      - Registers duplicated for each macro group where needed.
-     - runs/ placement and timing records
+     - placement record, later timing records
    * - DR-28
      - The block takes the whole 3% IR budget.
      - minor
-     - None needed. This one-level block is given 3% per rail, and the *Kayagum-LDPC integration notes* state the share.
-     - sign-off IR check
+     - None needed. This one-level block is given 3% per rail, and the *Kayagum-LDPC integration notes* state
+       the share.
+     - sign-off IR check (not run yet)
    * - DR-29
      - A throughput workload with both links always ready hides stalls.
      - minor
@@ -224,33 +255,60 @@ there are the planned ones, and the column is to be checked against the bench on
      - The detector loses one first-pass column of a sector. The next sector's first column completes the short
        sector, which then decodes with LLRs of two sectors.
      - serious
-     - ``det_llr_sector`` tags each beat. A beat of the next tag closes the short sector and fills its missing
-       columns with zero LLRs (FILLED). Other tags are dropped (DROP_SYNC).
-     - drops, ordering
+     - Fixed by separate gather buffers for first-pass and refresh beats and the sector tag on
+       ``det_llr_sector``. A beat of the next tag closes the short sector and fills its missing columns with zero
+       LLRs (FILLED), and other tags are dropped (DROP_SYNC).
+     - drops
    * - SR-2
      - A refresh of one sector, delayed on the link, arrives after the next sector has started and is applied to
        that sector's column.
      - serious
-     - A refresh is kept only while its tag equals the decoding sector's and the window is open. Otherwise it is
-       dropped and counted (DROP_REFRESH).
-     - drops, refresh
+     - Fixed by the sector tags on ``det_llr_sector`` and ``det_ext_sector``. A refresh is kept only while its tag
+       equals the decoding sector's and the window is open, and is otherwise dropped and counted (DROP_REFRESH).
+       Each extrinsic beat carries the tag of the sector that was read.
+     - drops, protocol
    * - SR-3
      - A prior-only refresh of an untouched column lands after the column's first read has taken the old prior.
        The layer continues from the old prior while later extrinsics and refreshes use the new one.
      - serious
-     - The ownership rules (not in flight, not awaiting output, not in the look-ahead, commit within 31 cycles)
-       apply to untouched columns too.
-     - ordering, refresh
+     - Fixed by ownership for every refresh (not in flight, not awaiting output, not in the look-ahead, commit
+       within 31 cycles), untouched columns included.
+     - refresh, Murphi models
    * - SR-4
      - In the folded lane order each half is still an arc of 64 lanes on the ring, so a rotate by d moves 2d lanes
        across the middle, 2,032 wires a rotate as in plain order.
      - serious
-     - Split rotate, a local rotate by shift mod 64 in each half and then the exchange of lanes k and k+64, 1,024
-       wires a rotate. Lanes 0 to 63 west, 64 to 127 east.
-     - exact, runs/ placement record
+     - Fixed by the split rotate, a local rotate by shift mod 64 in each half and then the exchange of lanes k and
+       k+64, 1,024 wires a rotate. Lanes 0 to 63 west, 64 to 127 east.
+     - exact, placement record
    * - SR-5
      - With the operand write in the min-update stage and one trail register, layer l's last operand read meets
        layer l+2's first write after each 42-to-41 step.
      - serious
-     - The operand write moves to R6, one cycle after the min update, and one trail register a parity is enough.
-     - gen_code.py, exact
+     - Fixed by the operand write in R6, one cycle after the min update, so one trail register a parity is enough.
+     - generator (operand port check)
+   * - OM-1
+     - At a hand-over with the output behind, a first touch of the new sector stalls on a column awaiting output
+       and holds that column's posterior bank, which the output port needs to read the column. Neither moves again.
+     - serious
+     - An R0 entry that reads the prior holds no posterior bank, also while it stalls.
+     - protocol (hand-over), Murphi models, ``literal-bank``
+   * - OM-2
+     - When a sector runs K iterations or fewer, its window is still open in the last iteration while the output
+       port reads the sector, and a refresh can be committed to a column that has already left on ``dec_*``.
+     - serious
+     - The window also closes at the sector's first final write-back, the first W5 that sets an awaiting-output
+       flag. Later refreshes are dropped and counted.
+     - protocol (early close with 2 and 1 iterations), registers, Murphi models, ``literal-close``
+   * - OM-3
+     - An extrinsic beat held in the buffer across a sector start leaves with the new sector's tag and the earlier
+       sector's data.
+     - serious
+     - The tag is latched with the read and travels with the beats.
+     - protocol (extrinsic tag), Murphi models, ``literal-tag``
+   * - OM-4
+     - Right after the close the first-pass writer puts the next sector's column 224+j into the slot of column j
+       while a window job still reads or commits column j.
+     - serious
+     - The slots of columns 0 to 63 free only after the close and the end of the window port's job.
+     - protocol (slots), Murphi models, ``literal-slots``

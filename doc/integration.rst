@@ -2,8 +2,9 @@ Kayagum-LDPC integration notes
 ==============================
 
 ``ldpc_decoder`` is delivered as a hard macro with 46 SRAM macros inside, signal routing on M1 to M7 and supply
-pins on M8 and M9. Its ports and registers are specified in the *Kayagum-LDPC interface*. A0 and B0 share the outline, the
-pins, the macros and the clock tree topology, so one LEF serves both revisions, while their timing views differ.
+pins on M8 and M9. Its ports and registers are specified in the *Kayagum-LDPC interface*. A0 and B0 share the
+outline, the pins, the macros and the clock tree topology, so one LEF serves both revisions, while their timing
+views differ.
 
 
 Clocks
@@ -38,9 +39,28 @@ Reset sequencing
 is released through a two-stage synchronizer in its own domain, so its clock must run while it is released and
 afterwards. The block's registers have synchronous resets, and the synchronizer keeps its domain in reset for at
 least two clock edges after the release, so a reset pulse needs no minimum width beyond the clear pulse width of
-the synchronizer flops. Ready and valid outputs
-fall as soon as a reset is asserted, without a clock edge, so the receiving logic sees no transfer from a block in
-reset. Each domain may be reset alone, with the effects given in the *Kayagum-LDPC interface*.
+the synchronizer flops. Ready and valid outputs fall as soon as a reset is asserted, without a clock edge, so the
+receiving logic sees no transfer from a block in reset. Each domain may be reset alone, with the effects given in
+the *Kayagum-LDPC interface*.
+
+The constraints bound the paths from the reset inputs as follows. With the output budgets of the section Port
+timing, an output forced low reaches the receiving register within one period of the assertion. The release has
+no hold requirement, because it passes through the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Bound
+   * - ``rst_n`` to the clear of its synchronizer
+     - one ``clk`` period
+   * - ``rst_n`` to ``det_llr_ready``, ``det_ext_valid`` and ``dec_valid``
+     - one ``clk`` period less the output's budget
+   * - ``apb_rst_n`` to the clear of its synchronizer
+     - one ``apb_clk`` period
+   * - ``apb_rst_n`` to ``apb_pready``
+     - one ``apb_clk`` period less the output's budget
 
 CONFIG keeps its value through ``rst_n`` alone. The first sector after reset latches CONFIG when it starts, so
 software should write CONFIG before the detector sends the first sector's LLRs, or the reset values
@@ -52,7 +72,8 @@ Port timing
 
 Each budget is the share of the period used outside the block. It counts from the mean arrival of the clock at
 the block's port registers, at every corner. The rest of the period is left to the path between the pin and the
-port register, less the setup uncertainty of 21 ps. Hold is checked with no external delay.
+port register, less the setup uncertainty of 21 ps. Hold is checked with no external delay and an uncertainty of
+5 ps in A0 and 10 ps in B0. The transition limit is 120 ps in A0 and 90 ps in B0.
 
 .. list-table::
    :header-rows: 1
@@ -109,17 +130,20 @@ Pins
    * - North
      - ``apb_*``, ``apb_clk``, ``apb_rst_n``
      - 83
-   * - South
-     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - 66
-   * - South-west corner
-     - ``clk``, ``rst_n``
+   * - South, west end
+     - ``clk``, ``test_mode``
      - 2
+   * - South, east of the prior ring
+     - ``scan_in``, ``scan_out``, with ``scan_en`` and ``rst_n`` in the middle
+     - 66
 
-The side of each interface follows the chip's data flow from the detector to the controller. Placing ``apb_clk``
-and ``apb_rst_n`` with the APB pins, ``rst_n`` beside ``clk``, and ``scan_en`` and ``test_mode`` with the scan pins
-is a decision of this block. Signal pins are on M4 on the west and east edges and on M5 on the north and south
-edges.
+The side of each interface follows the chip's data flow from the detector to the controller. The detector pins
+lie on the west edge between the prior ring and the posterior macros, the decoded output pins at the middle of the
+east edge and the APB pins on the north edge above the prior ring. ``clk`` enters 27 um from the south-west corner.
+Placing ``apb_clk`` and ``apb_rst_n`` with the APB pins, ``test_mode`` beside ``clk``, and ``rst_n`` beside
+``scan_en`` in the middle of the south edge is a decision of this block. ``rst_n`` sits in the middle so that it
+reaches the forced-low outputs on the west and east edges within their bounds. Signal pins are on M4 on the west
+and east edges and on M5 on the north and south edges.
 
 
 Power

@@ -204,9 +204,21 @@ outputs do not depend on the valid or data inputs of the same cycle. The block s
 a transfer, so it does not rely on the detector keeping a beat offered, although a detector is expected to
 (design decision).
 
-``det_llr_ready`` is 1 when the ``clk`` domain is out of reset and both gather buffers can take a beat. A beat that
-must wait for a resource is taken and kept inside the block, and ``det_llr_ready`` stays low until it moves on. A
-testbench must therefore not expect ``det_llr_ready`` to fall in any particular cycle.
+``det_llr_ready`` is 1 when the ``clk`` domain is out of reset and both gather buffers can take a beat. It is
+low in the cycle after each transfer, so the link takes at most one beat every two cycles. A beat that must wait
+for a resource is taken and kept inside the block, and ``det_llr_ready`` stays low until it moves on. A testbench
+must therefore not expect ``det_llr_ready`` to fall in any particular cycle.
+
+
+Sector window
+-------------
+
+Refreshes are taken and extrinsics are sent only while the decoding sector's window is open (STATUS bit 6). The
+window opens at the sector start and closes at the earlier of the last layer read of iteration K and the sector's
+first final write-back, the first write-back after which one of its columns can be output. The final write-back
+comes first only when the sector runs K iterations or fewer, and it then closes the window in the last iteration
+before any column of the sector leaves on ``dec_*``. The *Kayagum-LDPC design plan* (section Window port) gives
+the cycle. Once closed, the window stays closed for the sector.
 
 
 Detector input
@@ -248,6 +260,9 @@ column counts once (design decision).
    * - Gathering sector g
      - g
      - Gathered.
+   * - Gathering sector g, no beat kept yet
+     - g+1
+     - Dropped (design decision).
    * - Gathering sector g
      - g+1
      - Sector g is closed early. Its missing columns are filled with zero LLRs, a partial gather is dropped, and
@@ -273,9 +288,10 @@ Refresh
 
 A kept refresh column becomes a window-port job for the decoding sector and is applied in one step, between two
 layer touches of the column or before its first. For an untouched column it replaces the prior, and for a touched
-column it updates the posterior and the prior as given in the *Kayagum-LDPC design plan* (section Fixed point). A refresh column that is
-gathered, in whole or in part, but not applied when the window closes is dropped. The point at which a refresh is
-applied depends on traffic. A testbench can check a changed refresh against the reference model applied at each
+column it updates the posterior and the prior as given in the *Kayagum-LDPC design plan* (section Fixed point).
+A refresh whose job owns its column when the window closes is still applied. Any other refresh column that is
+gathered, in whole or in part, but not applied at the close is dropped. The point at which a refresh is applied
+depends on traffic. A testbench can check a changed refresh against the reference model applied at each
 point where it may land, before the column's first touch or between two touches while the window is open, and one
 of these must match the decoded data.
 
@@ -291,11 +307,15 @@ Each lane of an untouched column is 0. Each lane of a touched column is sat8(L -
 posterior after a completed write-back of the column in this sector and P the prior at the same moment, including
 all refreshes committed before the read. A testbench can check a beat against the reference model, which must
 give the column that value after one of its write-backs in the sector. ``det_ext_sector`` is the tag of the sector
-that was read.
+that was read, latched with the read, so beats held across the next sector start keep the earlier tag. The walk
+reads the prior only in cycles in which the layers read no first touch, so the first beat of a sector waits for
+the first touches at its start (*Kayagum-LDPC design plan*, section Scoreboard and R0 rules).
 
-``det_ext_ready`` low stalls the walk and loses nothing. An extrinsic job ends with its last beat, so while beats
-wait the window port takes no refresh, and a refresh still waiting at the window close is dropped. Beats already
-read when the window closes are still sent, and no further column is read after the close (design decision).
+``det_ext_ready`` low stalls the beats and loses nothing. The beats of a column leave from a buffer, and the next
+column moves into it only when it is empty, so a stalled link holds back the walk but never a refresh or a
+first-pass beat. A refresh that arrives while a read column waits for the buffer throws that column away, and the
+walk reads it again after the refresh. When the window closes, beats already in the buffer are still sent, a
+column read but not yet in the buffer is dropped, and no further column is read (design decision).
 
 
 Decoded output
@@ -312,9 +332,10 @@ Registers
 
 The registers are 32 bits on APB (AMBA 3 APB, no ``pprot`` or ``pstrb``), 12-bit byte addresses, word aligned.
 ``apb_pready`` is 1 in each access phase out of reset, so transfers have no wait states. A write takes effect at
-the end of its access phase, and read data and ``apb_pslverr`` are valid in the access phase. ``apb_paddr[1:0]``
-are ignored. An unmapped address and a write to a read-only register give ``apb_pslverr`` = 1, read data 0 and no
-effect (design decision for the read data and the low address bits). Unused bits read 0 and ignore writes.
+the end of its access phase, and read data and ``apb_pslverr`` are valid in the access phase. An address with
+``apb_paddr[1:0]`` other than 0 is unmapped. An unmapped address and a write to a read-only register give
+``apb_pslverr`` = 1, read data 0 and no effect (design decision for the read data and the low address bits).
+Unused bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -420,10 +441,13 @@ Where requests meet
    * - Layer read and write-back of other columns in one posterior bank
      - bank
      - The read waits one cycle.
-   * - Window port and the layer pipeline
+   * - Refresh and the layer pipeline
      - column
-     - The window port takes only a column that is not in flight, not awaiting output and not among the next 32
-       layer reads. Layer reads never wait for it, and its result falls between two layer touches.
+     - A refresh takes only a column that is not in flight, not awaiting output and not among the next 32 layer
+       reads. Layer reads never wait for it, and its result falls between two layer touches.
+   * - Extrinsic and the layer pipeline
+     - column
+     - An extrinsic read takes any column and holds none. Layer reads never wait for it.
    * - Window or output port and the layer pipeline
      - bank
      - The port waits for a bank that neither the layer read nor the write-back uses.
@@ -432,10 +456,13 @@ Where requests meet
      - The output port goes first.
    * - Layer prior read, window port and first-pass writer
      - prior row
-     - Served in that order.
+     - Served in that order. The window port waits while the layers read any prior row.
    * - Refresh and extrinsic of one column
      - column
      - One job at a time, a waiting refresh first. An extrinsic includes each refresh committed before its read.
+   * - Refresh and the window close
+     - window
+     - A refresh whose job owns its column is applied. Any other is dropped and counted.
    * - Refresh and first-pass write
      - prior slot
      - They do not share a slot. The gathering sector's columns 224 to 287 wait for the window close and the end of
@@ -446,7 +473,11 @@ Where requests meet
        finished sector.
    * - Extrinsic and output of one column
      - column
-     - The window port does not take a column awaiting output.
+     - The window closes at the sector's first final write-back, so no column is read for an extrinsic once a
+       column of its sector can be output.
+   * - Extrinsic beats and a sector start
+     - tag
+     - Beats keep the tag of the sector that was read.
    * - CONFIG write and a sector start
      - register
      - A sector that starts 100 ns or more after the write uses the new value. Closer than that the order is free.
@@ -507,7 +538,7 @@ The block takes and drops these beats, so the link does not hang on a detector f
      - DROP_COLUMN
    * - Refresh beat while no sector decodes
      - DROP_REFRESH
-   * - Refresh beat after the decoding sector's window has closed
+   * - Refresh beat after the decoding sector's window has closed (one a beat)
      - DROP_REFRESH
    * - Refresh beat whose tag is not the decoding sector's
      - DROP_REFRESH
@@ -525,3 +556,6 @@ The block takes and drops these beats, so the link does not hang on a detector f
      - DROP_SYNC
    * - Missing column of a sector closed early, filled with zero LLRs (one a column)
      - FILLED
+
+A refresh column whose gather straddles the window close therefore counts once for the partial column and once
+for each of its beats after the close.

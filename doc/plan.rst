@@ -5,9 +5,9 @@ Kayagum-LDPC design plan
 channel-prior stores and the layer pipeline, and it decodes 36,864-bit sectors of a quasi-cyclic code by offset
 min-sum with 6-bit check messages and 8-bit saturating posteriors. The datapath has 128 lanes and takes one
 circulant a cycle at 1.4 GHz in ASAP7. An iteration therefore takes 1,152 cycles, and eight iterations take
-9,216 cycles, the time in which the detector delivers one sector at 5.6 Gb/s. The block is one flat level of
-about 80,000 placed cells and 46 SRAM macros. Findings cited as DR-n and SR-n are those of the design review in
-the *Kayagum-LDPC design review*.
+9,216 cycles, the time in which the detector delivers one sector at 5.6 Gb/s. The block is one flat level with
+46 SRAM macros, planned at about 80,000 placed cells (section Measured figures gives the counts). Findings cited as
+DR-n, SR-n and OM-n are those of the *Kayagum-LDPC design review*.
 
 
 Code
@@ -75,8 +75,9 @@ offsets of the pipeline below, and exits with an error unless all of these hold:
 - The minima store follows the placement below and is written after each close and read before each layer.
 
 ``scripts/gen_code.py --check FILE`` runs the same checks on a given code description. Each check must be seen to
-fail once on a matrix that breaks it before its pass is trusted, and ``scripts/plant_faults.py`` plants such
-matrices (a read before write-back, a late output, a 4-cycle).
+fail once on a matrix that breaks it before its pass is trusted. ``scripts/plant_faults.py`` plants such
+matrices in ``tests/gen/``: a read before write-back, a read one cycle early at a bypass pair, a late output and a
+4-cycle.
 
 
 Fixed point
@@ -147,8 +148,8 @@ macro samples them at the end of x, and read data is valid in x+1.
    * - R0
      - t
      - Posterior read access (bank from the column map). Prior read access for a first touch in iteration 1.
-       Edge-sign read access (bank l mod 5, address ``sign_base`` + position). Scoreboard lookup, bypass and
-       stall decision.
+       Edge-sign read access from iteration 2 (bank l mod 5, address ``sign_base`` + position). Scoreboard
+       lookup, bypass and stall decision.
    * - R1
      - t+1
      - SRAM data, bank mux, source mux (posterior bank, prior, bypass).
@@ -271,12 +272,15 @@ layer l+2 at S(l+2) + w(l+2) + 5, more than 30 cycles later.
 Minima and edge-sign timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-During the R0 window of layer l, the minima store first writes the 9 closed words of layer l-1 at positions 8 to 16
-of the window, after that layer's close at S(l) + 5. It then reads the 9 words of layer l+1, its next R_old set, at
-later positions of the window. The 18 accesses lie inside the 41 or more cycles of the window, one a cycle. The
-edge-sign store reads layer l in R0 while W5 writes layers l-1 and l-2, since the longest write-back of layer l-3
-ends before S(l). Banks l mod 5, (l-1) mod 5 and (l-2) mod 5 differ for each l, the wrap from 27 to 0 included
-(layers 26, 27 and 0 use banks 1, 2 and 0).
+During the R0 window of layer l, the minima store writes the 9 closed words of layer l-1 while R0 is at positions
+8 to 16 of layer l, after that layer's close at S(l) + 5. It then reads the 9 words of layer l+1, its next R_old
+set, at positions 20 to 28. The 18 accesses lie inside the 41 or more positions of the window, one a cycle, and
+bubbles at R0 move them with the layer. Without bubbles the first write comes 3 cycles after the close and the
+last read at least 13 cycles before layer l+1 starts, which the generator checks.
+
+The edge-sign store reads layer l in R0 while W5 writes layers l-1 and l-2, since the longest write-back of layer
+l-3 ends before S(l). Banks l mod 5, (l-1) mod 5 and (l-2) mod 5 differ for each l, the wrap from 27 to 0
+included (layers 26, 27 and 0 use banks 1, 2 and 0).
 
 
 Memories
@@ -311,7 +315,8 @@ All stores use single-port macros of the ASAP7 platform behind the wrappers ``ld
      - 2 rows of 6 macros
      - 512 slots, slot = (288n + c) mod 512 for internal sector number n (mod 16). Row = slot[0], address =
        slot[8:1]. LLR j at bits 6j+5:6j of the 768-bit row, macro m holds bits 128m+127:128m.
-     - One a row: R0 first-touch read first, then the window port, then the first-pass writer.
+     - One a row: the R0 first-touch read, the window port only in a cycle without an R0 prior read, then the
+       first-pass writer.
    * - Edge sign
      - ``fakeram_256x128``
      - 5
@@ -325,7 +330,7 @@ All stores use single-port macros of the ASAP7 platform behind the wrappers ``ld
      - One macro
      - Layer l at words 9l to 9l+8. Lane j at bits 17j to 17j+16 of the 2,176-bit row, word k holds bits
        256k to 256k+255.
-     - One: 9 reads and 9 writes in each layer window of at least 41 cycles.
+     - One: 9 writes at positions 8 to 16 and 9 reads at positions 20 to 28 of each layer window.
    * - Operand
      - ``fakeram7_64x256``
      - 8
@@ -384,6 +389,13 @@ between consecutive ``dec_last`` handshakes in steady state, with eight iteratio
 rate (one quarter beat every 8 cycles), refresh traffic in the window and ``dec_ready`` high. The goal is at most
 9,216.
 
+The generator places 26 columns as bypass pairs, one for each pair of layers x and x+2 with x from 0 to 25.
+Layer x+2 reads such a column in the cycle in which layer x writes it back, so every iteration, the first of a
+sector included, has 26 bypasses. Every other read of a column comes at least 31 cycles after its previous
+write-back. No pair crosses the wrap from layers 26 and 27 to layers 0 and 1. At a sector hand-over the next
+sector's first read of such a column would fall in the cycle of the last write-back of the current sector, before
+the output port can read the column, and R0 would stall at every hand-over.
+
 
 Scoreboard and R0 rules
 -----------------------
@@ -401,15 +413,18 @@ The scoreboard keeps three flags for each column.
    * - In flight
      - R0 reads c.
      - W5 writes c. A set in the same cycle wins.
-     - R0 stalls, window ownership.
+     - R0 stalls, refresh ownership.
    * - Awaiting output
      - W5 writes the last touch of c in the last iteration.
      - The output port reads c.
-     - Output port, next sector's first touch, window ownership.
+     - Output port, next sector's first touch, refresh ownership.
    * - Touched
-     - W5 writes c for the first time in the sector (iteration 1, first-touch circulant).
-     - The output port reads c.
+     - W5 of the sector writes the first-touch circulant of c in iteration 1.
+     - Sector start, for every column.
      - Window port (extrinsic and refresh forms).
+
+Each pipeline entry carries its sector from R0 to W5. The previous sector's last write-backs fall in the first
+cycles of the next sector, and they set no touched flag of the new sector and do not close its window.
 
 R0 applies these rules, which form the block's ordering protocol:
 
@@ -417,45 +432,66 @@ R0 applies these rules, which form the block's ordering protocol:
   sector, R0 issues no SRAM read and R1 takes the W5 write data.
 - Dirty stall. If c is in flight and not bypassed, R0 stalls. The generator's schedule does not produce it, and the
   rule is a safeguard.
-- Bank stall. If the posterior bank of c is the bank that W5 writes in that cycle and there is no bypass, R0
-  stalls.
+- Bank stall. If c is read from its posterior bank and that is the bank that W5 writes in that cycle, R0
+  stalls. A bypassed read and a read of the prior take no bank stall.
 - First touch of a new sector. The read takes the prior slot, and it stalls while c is in flight or awaiting
-  output from the previous sector.
+  output from the previous sector. An entry that reads the prior holds no posterior bank, also while it stalls
+  (OM-1).
 - Sector start. R0 bubbles at a sector boundary until the next sector's 288 columns are in the prior ring.
 
 Stalls enter only as bubbles at R0, and the stages after R0 run on. The window port never stalls R0. The window
-port and the output port use a posterior bank only when it is neither the bank of the entry in R0 (stalled or
-not) nor the bank that W5 writes, and the output port has priority. On a prior row the R0 read has priority, then
-the window port, then the first-pass writer.
+port and the output port use a posterior bank only when it is neither the bank held by the entry in R0 nor the
+bank that W5 writes. The two ports share one read path, and the output port has priority.
 
-These rules are model-checked in Murphi before their RTL is written, with a message model and a cycle model of
-the pipeline. The models, their sizes, what they leave out and their results are in the *Ordering protocol models*, and each
-counterexample is a case of the ordering run of the testbench.
+R1 and the window port also share one read path of the two prior rows. The window port therefore reads or writes
+the prior only in cycles in which the entry in R0 does not read the prior, on either row. This is stricter than a
+rule by row. The first 92 entries of iteration 1 are all first touches, so the first extrinsic beat of a sector
+comes up to about 90 cycles later than a rule by row would allow. The first-pass writer takes a row that the R0
+entry does not read, and it yields to any request of the window port.
+
+These rules were model-checked in Murphi before their RTL was written, with a message model and a cycle model of
+the pipeline. The models, their sizes, what they leave out and their results are in the *Ordering protocol
+models*. Their four findings are OM-1 to OM-4 of the *Kayagum-LDPC design review*, and each counterexample is a
+case of the protocol run of the testbench.
 
 
 Window port
 -----------
 
-The window port serves the sliding-window detector while a sector decodes. It is open from the sector start to
-the last R0 of iteration K, where K is clamped to the sector's iterations, and once closed it stays closed for
-the sector. After the close the port finishes or aborts its current job, and the sector's prior slots of columns 0
-to 63 are then free.
+The window port serves the sliding-window detector while a sector decodes. The window opens at the sector start
+and closes at the earlier of the last R0 of iteration K, where K is clamped to the sector's iterations, and the
+sector's first final write-back, the first W5 that sets an awaiting-output flag (OM-2). The final write-back comes
+first only when the sector runs K iterations or fewer. In the generated code it is the write-back of column 0,
+whose last read is entry 412 in layer 10, 465 cycles after the start of the last iteration when R0 has no bubbles.
+Once closed, the window stays closed for the sector.
 
-The port runs one job at a time. A job is a refresh (a gathered column of new LLRs for the decoding sector) or the
-next extrinsic column, and a waiting refresh goes first. The extrinsic walk takes columns 0 to 287 in order, four
-beats a column (quarters 0 to 3), and starts again at column 0 after column 287 while the window is open.
+The port runs one job at a time. A job is a refresh (a gathered column of new LLRs for the decoding sector) or an
+extrinsic column, and a waiting refresh goes first.
 
-A job may take column c only when c is not in flight, not awaiting output and not among the 32 look-ahead entries.
-It then reads the posterior (if c is touched) and the prior and computes its result. A refresh commits the posterior
-and the prior in one cycle in which both are free. If the commit has not happened within 31 cycles of taking
-ownership, the job aborts without writing and is tried again. Ownership is released after the commit or the abort.
-Extrinsic beats then leave from a buffer, and an extrinsic job ends with its last beat. Since R0 advances at most
-one entry a cycle, a column outside the look-ahead at cycle t cannot be read before t+32, and a commit in cycle t+31
-is visible to that read. The rules apply to untouched columns as well, so a prior-only refresh cannot race the
-column's first read (SR-3).
+A refresh job may take column c only when c is not in flight, not awaiting output and not among the 32 look-ahead
+entries. It reads the prior of c as it takes ownership, then the posterior if c is touched, computes the new values
+a quarter a cycle, and commits the posterior (of a touched column) and the prior in one cycle in which both are
+free. The flags and the look-ahead are checked one cycle before ownership is taken, and the commit must come within
+31 cycles of that check, or the job aborts without writing. Since R0 advances at most one entry a cycle, a column
+outside the look-ahead is read 32 cycles later at the earliest, and the commit is visible to that read. The rules
+apply to untouched columns as well, so a prior-only refresh cannot race the column's first read (SR-3). An aborted
+refresh is tried again while the window is open. A refresh that owns its column at the close may still commit, and
+any other refresh held at the close is dropped and counted.
 
-Each extrinsic beat carries the tag of its sector on ``det_ext_sector``. The port-level rules are in
-the *Kayagum-LDPC interface*.
+Extrinsic jobs only read, so they take no ownership, and neither the flags nor the look-ahead hold them back.
+The walk takes columns 0 to 287 in order, from column 0 at each sector start, and starts again at column 0 after
+column 287 while the window is open. It reads the prior and the posterior of the next column while the beats of
+the last one still leave, and the touched flag sampled with the posterior read chooses between 0 and
+sat8(L - P). The read column is held until the beat buffer is empty. Its four quarters are then computed, one a
+cycle, into the buffer (quarter 0 into the beat register at the port, quarters 1 to 3 into registers of their
+own), and the beats leave from there, so a refresh never waits for ``det_ext_ready``. A refresh that arrives
+throws the held column away, and the walk reads that column again after the refresh. An extrinsic therefore
+includes every refresh committed before its read and never falls between the two writes of a refresh (DR-16).
+The close and a sector start also throw the held column away, while beats already in the buffer still leave.
+
+Each extrinsic beat carries on ``det_ext_sector`` the tag of the sector whose column was read. The tag is latched
+with the read and travels with the beats, so beats held across a sector start keep the earlier sector's tag
+(OM-3). The port-level rules are in the *Kayagum-LDPC interface*.
 
 
 Sector hand-over and prior ring
@@ -470,13 +506,14 @@ order, and the first-pass writer can use the row that R0 leaves free.
 The first-pass LLRs of the next sector are gathered into whole columns, because a quarter beat is not a whole
 number of prior macros and the macros have no write mask, and each column is written into its slot while the
 current sector decodes. The slots of the gathering sector's columns 224 to 287 are the decoding sector's slots of
-columns 0 to 63, and those columns wait until the decoding sector's window has closed. The next sector's
-first-pass beats are held until the gathering sector has started.
+columns 0 to 63. Those columns wait until the decoding sector's window has closed and the window port has ended
+its job and received its last prior read (OM-4). The next sector's first-pass beats are held until the gathering
+sector has started.
 
 The limit K <= 6 follows from the line rate. One quarter beat every 8 cycles brings a column every 32 cycles. The
 next sector's first-pass beats can begin in the cycle in which the current sector starts, so its column 224 can
-arrive 224 x 32 = 7,168 cycles after that start. The window closes at the last R0 of iteration K, about 1,152K
-cycles after the start, and the job in progress ends at most 31 cycles later.
+arrive 224 x 32 = 7,168 cycles after that start. The window closes at the last R0 of iteration K at the latest,
+about 1,152K cycles after the start, and the job in progress ends at most 31 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -544,8 +581,8 @@ width at 0.768 um pitch, so M5 straps crossing them connect without extra layers
 Floorplan
 ---------
 
-The core is a rectangle of about 3:2 at 56% utilization, counted as standard cells and macros over the core area.
-Signals route on M1 to M7. The 46 macros take 70,240 um².
+The core is a rectangle of about 3:2 at 56% utilization, counted as standard cells at the size of their scan
+flops and macros over the core area. Signals route on M1 to M7. The 46 macros take 70,240 um².
 
 .. list-table::
    :header-rows: 1
@@ -579,81 +616,85 @@ could not escape.
 Arrangement
 ~~~~~~~~~~~
 
-The first candidate follows the data flow:
-
-- The prior ring, four stacks of three ``fakeram_256x128``, lines the west edge beside the window port. The
-  detector pins reach it over the macros on M5 to M7, which the macros leave free (they block M1 to M4).
-- The posterior store forms the north tier, two rows of ten. Quarters 0 and 1 of each bank sit over the west half
-  of the lane band and quarters 2 and 3 over the east half, so bank data reach their lanes without crossing the
-  middle (design decision).
-- The operand store (one row of eight, quarters placed as for the posterior) and, below it, the five edge-sign
-  macros and the minima macro form the south tier. The operand row is next to the band because it carries 1,024
-  bits each way in each cycle. About 240 um of the lower row's width is left to standard cells.
+- The prior ring stands as six stacks of two ``fakeram_256x128`` in the south-west corner. The two rows of each
+  macro pair face one 12 um channel.
+- The posterior store forms the north tier over the full core width, two rows of ten. The pairs face 20 um
+  channels, and the width left over stands as gaps between the pairs. Quarters 0 and 1 of each bank lie west of
+  the middle channel and quarters 2 and 3 east of it, so bank data reach their lanes without crossing the middle
+  (design decision).
+- The south tier lies east of the ring. The operand pairs of quarters 0 and 1 stand stacked two high at its west
+  end and those of quarters 2 and 3 at its east end, each under its half of the lanes. The edge-sign and minima
+  macros stand between them in three pairs under the middle of the band, each pair around a 12 um channel.
 - The lanes, both rotates, the source mux and the check arithmetic fill the band between the tiers, lanes 0 to 63
-  west and 64 to 127 east.
-- The window port sits at the west end of the band next to the prior ring, the output port at the east end, and
-  the register file under the north edge in the corner above the prior ring.
-- Detector links are on the west edge, decoded output on the east, APB on the north, ``clk`` at the south-west
-  corner and the scan ports on the south edge (pin table in the *Kayagum-LDPC integration notes*).
+  west and 64 to 127 east of the middle, the centre of the middle north channel. Above the ring the band reaches
+  the west edge.
+- Standard cells are placed freely. Placement regions or seeding that held the lane halves apart made every
+  figure worse.
+- Detector links enter on the west edge between the ring and the north tier, decoded output leaves on the east
+  edge at the middle of the band, and APB is on the north edge over the ring. ``clk`` and ``test_mode`` are on the
+  south edge at the first channel of the ring, and the scan ports run along the south edge east of the ring with
+  ``scan_en`` and ``rst_n`` in their middle (pin table in the *Kayagum-LDPC integration notes*).
+
+The first candidate put the prior ring as four stacks of three on the west edge, the north tier east of it and
+the operand row over the sign and minima row in the south. Its first placement (r1) left a band of 112.6 um and
+put 25% of the die over capacity at global routing, with a peak of 199% in the band and -876 ps on the
+global-route estimate. 7,551 nets crossed the middle against 2,345 M4 and 1,759 M6 tracks. Stacking the operand
+pairs at the ends of the south tier (r4) lowered that tier from 130.8 to 93.6 um and raised the band to 149.8 um,
+but the peak stayed at the north-west neck, where the three-high ring rose above the bottom of the north tier and
+left a gap of 9 um. Six stacks of two in the corner with the north tier over the full width (r5) brought the
+overflow down to 9% of the die with a peak of 136%, and the placement slack from -131 to -32 ps. ``rst_n`` moved
+from the south-west corner to the middle of the south edge after r1, because its paths to the forced-low outputs
+on the west and east edges missed by 141 ps. The runs are recorded in the run record *Placement runs r1 to r7:
+the lane band and the macro arrangement*.
 
 Pin channels
 ~~~~~~~~~~~~
 
-Macros stand with their pin edges in pairs facing a shared channel at least 12 um wide. A ``fakeram7_64x256`` brings
-521 signal pins out of one 46.8 um edge on M4, one on each M4 track (0.048 um) in four groups, so each escape needs
-a separate M4 track into the channel and a via stack up to M5 or M7. A 12 um channel holds 770 vertical tracks (M3
-at 0.036 um, M5 at 0.048 um, M7 at 0.064 um) for the 1,042 escapes of two facing edges in one row. The rest climb
-over the macros on M5 and M7, which give about 1,210 vertical tracks across each ``fakeram7_64x256``. The registers
-that drive SRAM inputs sit at the channel mouths and are duplicated for buses that span several macros.
+Macros stand with their pin edges in pairs facing a shared channel, 20 um wide in the north tier and 12 um
+elsewhere. A ``fakeram7_64x256`` brings 521 signal pins out of one 46.8 um edge on M4, one on each M4 track
+(0.048 um) in four groups, so each escape needs a separate M4 track into the channel and a via stack up to M5 or
+M7. A 12 um channel holds 770 vertical tracks (M3 at 0.036 um, M5 at 0.048 um, M7 at 0.064 um) for the 1,042
+escapes of two facing edges in one row. The rest climb over the macros on M5 and M7, which give about 1,210
+vertical tracks across each ``fakeram7_64x256``. The registers that drive SRAM inputs sit at the channel mouths
+and are duplicated for buses that span several macros.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-The widths and heights of the arrangement, before halos, are:
+The parts of the arrangement measure, before halos:
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 40 28
+   :widths: 30 44 26
 
    * - Part
      - Sum
      - Size (um)
-   * - Prior ring width
-     - 4 x 16.72 + 2 channels x 12
-     - 90.9
-   * - North tier width
-     - 10 x 33.25 + 5 channels x 12
-     - 392.5
-   * - Operand row width
-     - 8 x 33.25 + 4 channels x 12
-     - 314.0
-   * - Sign and minima row width
-     - 5 x 16.72 + 33.25 + 3 channels x 12
-     - 152.9
-   * - Prior ring height
-     - 3 x 84
-     - 252.0
-   * - Tiers, height
-     - 2 x 46.8 (north) + 46.8 + 84 (south)
-     - 224.4
-   * - Core width, minimum
-     - 90.9 + 392.5
-     - 483.4
+   * - Prior ring
+     - 6 x 16.72 + 3 channels x 12, by 2 x 84
+     - 136.3 x 168.0
+   * - North tier
+     - 10 x 33.25 + 5 channels x 20 + 4 gaps, by 2 x 46.8
+     - core width x 93.6
+   * - Operand stack, one at each end
+     - 2 x 33.25 + 12, by 2 x 46.8
+     - 78.5 x 93.6
+   * - Sign and minima pairs
+     - 5 x 16.72 + 33.25 + 3 channels x 12, by 84
+     - 152.9 x 84.0
+   * - Lane band, east of the ring
+     - core height less 2 x 93.6
+     - 149.8 at a core height of 336.96
 
-The first estimate of 480 by 320 um (153,600 um², room for 15,776 um² of cells at 56%) is 3.4 um too
-narrow for this arrangement. The core width is therefore at least 483.4 um plus the flow's halos, and at 3:2 the
-height is at least 322.3 um. At that minimum the core holds 17,000 um² of cells at 56%. The outline is fixed at
-RTL freeze as the larger of this bound and the outline that 56% gives for the measured cell area.
+The floorplan script sizes the core for 56% of the netlist it is given at an aspect of 3:2. The south edge sets
+the least core width, 503.3 um, as the ring, both operand stacks, the sign and minima pairs and four gaps of
+14 um. A netlist too small for that width gets a lower core at the same utilization rather than narrower
+channels, and the gaps between the north tier pairs must stay at 14 um or more.
 
-The band height is the core height less the tiers, 97.9 um at the minimum outline. Across the middle of the band,
-the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch) give 36.5 tracks for each um of height, 3,567
-tracks at 97.9 um. The two split rotates need 2,048 of them (57%). Plain or folded logarithmic rotates would need
-4,064 (114%), which cannot route. The plan keeps the band at 93.6 um or more, the height at which the exchange
-wires take 60% of these tracks, and leaves the rest to local wiring, vias and the M6 straps. A lower band is
-accepted only where the placement run shows the middle cut free of congestion (design decision).
-
-The other buses that cross the middle run over the tiers on M6, where 224.4 um of tier height gives 3,506 tracks
-less the M6 straps.
+Across the middle of the band at 149.8 um, the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch) give
+3,120 and 2,340 tracks, 5,460 in all. The two split rotates need 2,048 of them (38%). Plain or folded logarithmic
+rotates would need 4,064 (74%) and leave too few for local wiring, vias and the M6 straps. The other buses that
+cross the middle run over the tiers on M6.
 
 .. list-table::
    :header-rows: 1
@@ -691,17 +732,59 @@ decision). Control wires across the middle (shift amounts, enables, bank selects
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the south-west corner, and the farthest sinks, the clock pins of the north-east posterior
-macros, are about 800 um away in Manhattan distance. The clock pin of each macro is at the top end of its pin edge
-(46.6 um up on a ``fakeram7_64x256``, 83.6 um up on the 84 um macros). Insertion delay must stay within 380 ps to
-every sink and skew within 60 ps over all ``clk`` sinks, SRAM clock pins included. The tree runs a placed trunk of
-LVT buffers on M6 and M7, with double width and spacing, through the pin channels to the lane band. The SRAM clock
-pins are balanced ahead of the register mean inside the skew window, with the advance budgeted at the fast corner
-where it is smallest, so that the SRAMs' 50 ps input hold (typical-only view, an estimate) needs few buffers.
+``clk`` enters on the south edge at the first channel of the prior ring, and the farthest sinks, the clock pins of
+the north-east posterior macros, are about 800 um away in Manhattan distance. The clock pin of each macro is at
+the top end of its pin edge (46.6 um up on a ``fakeram7_64x256``, 83.6 um up on the 84 um macros). Insertion
+delay must stay within 380 ps to every sink and skew within 60 ps over all ``clk`` sinks, SRAM clock pins
+included. The tree runs a placed trunk of LVT buffers on M6 and M7 under a non-default rule, up the first channel
+of the ring and east over it to the lane band. The SRAM clock pins are balanced ahead of the register mean inside
+the skew window, with the advance budgeted at the fast corner where it is smallest, so that the SRAMs' 50 ps
+input hold (typical-only view, an estimate) needs few buffers.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-*To be filled.* Cell area, final outline, utilization, band height, middle-cut congestion and clock insertion are
-taken from the run records in ``runs/`` of the first full-size synthesis and the first placement of this
-floorplan. No figure in this section has been measured yet.
+The figures below come from the synthesis at the RTL freeze, the placement run r7 and the workload run of the
+testbench on the frozen RTL. The r7 netlist (144,311 cells) predates the trim of the RTL to the freeze. Clock
+tree, routing, static IR drop and sign-off figures are in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 26 28
+
+   * - Figure
+     - Value
+     - Run
+   * - Synthesized cells
+     - 126,979
+     - synthesis at the freeze
+   * - Registers
+     - 34,818
+     - synthesis at the freeze
+   * - Area with macros
+     - 88,913 um²
+     - synthesis at the freeze
+   * - Standard-cell area
+     - 20,283 um²
+     - synthesis at the freeze
+   * - Core and utilization
+     - 509.76 x 336.96 um, 56.0%
+     - placement r7
+   * - Lane band height
+     - 149.8 um
+     - placement r7
+   * - Nets across the middle (x 258.95 um)
+     - 4,464
+     - placement r7
+   * - Worst setup slack at placement, on the global-route estimate
+     - -34.0 ps, -135 ps
+     - placement r7
+   * - Worst hold slack with ideal clocks
+     - +7.3 ps
+     - placement r7
+   * - ``FIGURE sector_cycles``
+     - 9,216
+     - workload
+
+The synthesis run is recorded in *Synthesis cell count and the lane count*, which also gives the reason the
+lane count stays at 128 although the count is above the estimate of about 80,000 cells.
