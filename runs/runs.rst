@@ -1,0 +1,92 @@
+Run table
+=========
+
+One row a run that decided something, newest last. Slack is the worst at the slow corner in ps (placement
+and clock-tree figures on estimated wires, routing on the global routes unless marked). Overflow is in tracks
+over the global router's capacity. Area is design area (cells and macros) in um2. The records give the
+paths, the causes and the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 8 9 8 9 8 10 16
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r1
+     - 05:05 RTL, 149,430 cells
+     - placement, global route
+     - -141 (GR -876)
+     - GR -1,580
+     - +7.4
+     - 25% of die over
+     - not run
+     - 91,275
+     - place_floorplan.rst
+   * - r2
+     - same
+     - floorplan (failed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place_floorplan.rst
+   * - r3
+     - same
+     - placement, global route
+     - -212 (GR -573)
+     - 
+     - 
+     - 49% of die over
+     - not run
+     - 
+     - place_floorplan.rst
+   * - r4
+     - same
+     - placement, global route
+     - -131 (GR -931)
+     - 
+     - 
+     - 84,617
+     - not run
+     - 
+     - place_floorplan.rst
+   * - r5
+     - same
+     - placement, global route
+     - -32 (GR -831)
+     - GR -568
+     - +7.1
+     - 38,697
+     - not run
+     - 
+     - place_floorplan.rst
+   * - r7
+     - 06:05 RTL, 144,311 cells
+     - placement, global route
+     - -34.0 (GR -135)
+     - GR -32.8
+     - +7.3
+     - 23,323 (free tracks left)
+     - not run
+     - 
+     - place_floorplan.rst
+   * - A0
+     - c6427c5, 126,979 cells
+     - A0_STAGE
+     - A0_WNS
+     - A0_TNS
+     - A0_HOLD
+     - A0_OVERFLOW
+     - A0_DRC
+     - A0_AREA
+     - a0_first_pass.rst
