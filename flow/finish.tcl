@@ -18,6 +18,9 @@ if {[info exists ::env(TOOL_HOOKS)]} {
   source $::env(TOOL_HOOKS)/finish.tcl
 }
 
+# netlist, before the fillers, which have no logic
+write_verilog $final/$name.v
+
 # fill, of each threshold voltage so that every gap continues its neighbours' implant
 # Only the plain fillers go in after routing: their metal is the rails alone, while the decap
 # cells carry M1 shapes that the router has not seen.
@@ -32,7 +35,6 @@ check_power_grid -net VSS
 # final views, written before extraction, which drops the router's patches
 write_db $final/$name.odb
 write_def $final/$name.def
-write_verilog $final/$name.v
 foreach suffix {odb def v} {
   file link -hard $::env(OUT).$suffix $final/$name.$suffix
 }

@@ -92,21 +92,20 @@ report_tns
 # Detailed routing takes 20 minutes, so it starts only on a global route whose gcell edges
 # exceed the reserve by one track at most, which the router takes from the reserve, and within a
 # third of a period of setup. A wider miss needs a new placement or RTL, which routing can't give.
-# A run that must reach a layout anyway (a first full pass) sets ROUTE_GATE=report, and the misses
-# then stand in its record instead of stopping it.
-set gate [expr {[info exists ::env(ROUTE_GATE)] ? $::env(ROUTE_GATE) : "stop"}]
-if {$gate ne "stop"} {
-  proc gate_error {message} { puts "route gate: $message" }
-} else {
-  proc gate_error {message} { error $message }
-}
+# With ROUTE_GATE set to report, the misses are written down and routing goes on.
+set misses {}
 if {$most > 1} {
-  write_db $::env(OUT)_global.odb
-  gate_error "global routing leaves $overflow tracks of overflow, up to $most on one gcell edge (map in $reports/congestion_map.rpt)"
+  lappend misses "global routing leaves $overflow tracks of overflow, up to $most on one gcell edge (map in $reports/congestion_map.rpt)"
 }
 if {$setup < -$period / 3} {
+  lappend misses [format "setup misses by %.1f ps on the global routes (paths in %s)" $setup $reports/global_route_paths.rpt]
+}
+set file [open $reports/route_gate.txt w]
+puts $file [expr {[llength $misses] ? [join $misses \n] : "passed"}]
+close $file
+if {[llength $misses] && !([info exists ::env(ROUTE_GATE)] && $::env(ROUTE_GATE) eq "report")} {
   write_db $::env(OUT)_global.odb
-  gate_error [format "setup misses by %.1f ps on the global routes (paths in %s)" $setup $reports/global_route_paths.rpt]
+  error [join $misses "; "]
 }
 
 # antennas
