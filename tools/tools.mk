@@ -75,3 +75,15 @@ endef
 define run_bench
 	tclsh tools/bench.tcl $(DESIGN_DIR)/bench $(TOOL_THREADS)
 endef
+
+# B0 ECO step on A0's final database
+define run_eco_b0
+	rm -rf $(B0_DIR)
+	mkdir -p $(B0_DIR)/final $(B0_DIR)/eco_b0/reports
+	env DESIGN_NAME=$(DESIGN_NAME) DESIGN_DIR=$(B0_DIR) IN=$(A0_FINAL) OUT=$(B0_FINAL) \
+	    REPORTS_DIR=$(B0_DIR)/eco_b0/reports SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	    REVISION=B0 THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TOOL_HOOKS=tools/hooks \
+	    laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(B0_DIR)/eco_b0/eco_b0.log \
+	    -metrics $(B0_DIR)/eco_b0/eco_b0.metrics.json $(FLOW_DIR)/eco_b0.tcl
+	for suffix in odb def v gds; do test -s $(B0_FINAL).$$suffix; done
+endef
