@@ -18,7 +18,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .ONESHELL:
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route finish equivalence early bench model check_floorplan check_timing ci
+.PHONY: FORCE synth floorplan place cts route finish eco_b0 signoff equivalence early bench model check_floorplan check_timing ci
 
 include tools/tools.mk
 
@@ -60,7 +60,7 @@ LAYOUT_STEPS := $(foreach stage,$(STAGES),$(STEPS_$(stage)))
 
 step_base = $(DESIGN_DIR)/$(1)/$(DESIGN_NAME)
 step_input = $(if $(2),$(call step_base,$(2)).odb,$(NETLIST))
-FLOW_SHARED = $(filter-out $(LAYOUT_STEPS:%=$(FLOW_DIR)/%.tcl) $(FLOW_DIR)/check_%,$(wildcard $(FLOW_DIR)/*))
+FLOW_SHARED = $(filter-out $(LAYOUT_STEPS:%=$(FLOW_DIR)/%.tcl) $(FLOW_DIR)/eco_b0.tcl $(FLOW_DIR)/check_%,$(wildcard $(FLOW_DIR)/*))
 
 # step $(1) after step $(2)
 define layout_step
@@ -85,9 +85,38 @@ LAST_STEP = $(lastword $(STEPS_$(LAST_STAGE)))
 PLACED = $(call step_base,$(lastword $(STEPS_place)))
 EQ_NETLIST = $(if $(filter floorplan,$(LAST_STAGE)),$(NETLIST),$(call step_base,$(LAST_STEP)).v)
 
+# B0 ECO on A0's routed database
+B0_DIR := build/$(DESIGN_NAME)_b0
+B0_FINAL := $(B0_DIR)/final/$(DESIGN_NAME)
+A0_FINAL := $(DESIGN_DIR)/final/$(DESIGN_NAME)
+
+$(STAMP_DIR)/eco_b0: $(call step_base,finish).odb FORCE
+	$(call update_stamp,"$(LAYOUT_VERSION)" "$(LAYOUT_THREADS)",$(A0_FINAL).odb $(A0_FINAL)_slow.spef $(A0_FINAL)_fast.spef $(FLOW_DIR)/eco_b0.tcl $(FLOW_SHARED) $(wildcard tools/hooks/eco_b0.tcl) $(SDC_FUNC) $(SDC_SHIFT))
+
+$(B0_FINAL).odb: $(STAMP_DIR)/eco_b0
+	$(run_eco_b0)
+
+eco_b0: $(B0_FINAL).odb
+
+# sign-off of both revisions, one whole run at a time, with the own checks of the targets that the
+# sign-off command does not measure
+SIGNOFF_B0 := signoff/$(DESIGN_NAME)_b0.toml
+KIT_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+signoff: $(call step_base,finish).odb $(B0_FINAL).odb
+	status=0
+	signoff run $(SIGNOFF_CONFIG) || status=1
+	python3 scripts/check_clock.py $(DESIGN_DIR)/finish/reports/clock_arrivals.tsv || status=1
+	python3 scripts/check_cells.py $(A0_FINAL).v $(KIT_LEFS) || status=1
+	signoff run $(SIGNOFF_B0) || status=1
+	python3 scripts/check_clock.py $(B0_DIR)/eco_b0/reports/clock_arrivals.tsv || status=1
+	python3 scripts/check_cells.py $(B0_FINAL).v $(KIT_LEFS) || status=1
+	exit $$status
+
 # checks
-# Negative slack or unconstrained endpoints after a step fail unless signoff/pending lists the
-# key flow_STEP_setup, flow_STEP_hold or flow_STEP_unconstrained.
+# Negative slack or unconstrained endpoints after the last step, and router violations, fail unless
+# signoff/pending lists the key flow_STEP_setup, flow_STEP_hold, flow_STEP_unconstrained or
+# flow_route_violations.
 check_timing: $(call step_base,$(LAST_STEP)).odb
 	@report=$(DESIGN_DIR)/$(LAST_STEP)/reports/timing.txt
 	test -s $$report || { echo "$$report is missing"; exit 1; }
@@ -106,6 +135,16 @@ check_timing: $(call step_base,$(LAST_STEP)).odb
 	        echo "$$key $$value"
 	    fi
 	done
+	route=$(DESIGN_DIR)/route/reports/timing.txt
+	if [ -s $$route ]; then
+	    value=$$(awk '$$1 == "router_violations" { value = $$2 } END { print value }' $$route)
+	    if [ -z "$$value" ]; then echo "$$route gives no router_violations"; status=1
+	    elif [ "$$value" -gt 0 ] && ! grep -qs "^flow_route_violations[[:space:]]" signoff/pending; then
+	        echo "flow_route_violations $$value, not listed in signoff/pending"; status=1
+	    else
+	        echo "flow_route_violations $$value"
+	    fi
+	fi
 	exit $$status
 
 check_floorplan: $(PLACED).odb
