@@ -82,11 +82,11 @@ paths, the causes and the fixes.
      - place_floorplan.rst
    * - A0
      - c6427c5, 126,979 cells
-     - A0_STAGE
-     - A0_WNS
-     - A0_TNS
-     - A0_HOLD
-     - A0_OVERFLOW
-     - A0_DRC
-     - A0_AREA
+     - finish, GDS
+     - -218.7 (extracted)
+     - -136.9 (GR)
+     - +4.1
+     - 422 (at most 3 on one edge)
+     - 123
+     - 101,541 (clock tree)
      - a0_first_pass.rst

@@ -21,6 +21,13 @@ modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+# scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop but the reset synchronizers for its scan twin and stitches 32 chains by location, which the RTL and the synthesized netlist lack"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -62,3 +69,26 @@ reason = "only the ID register drives read data above bit 15, and these bits of 
 what = "unread_input"
 names = ["apb_pwdata[7]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "CONFIG, the only writable register, has no field at bit 7 or above bit 10"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in shift test_mode bypasses the reset synchronizers, so each reset is a plain input of its chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through two flops of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.request", "u_link.acknowledge"]
+reason = "request and acknowledge of the four-phase loop between apb_clk and clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.config_hold", "u_link.status_hold"]
+reason = "CONFIG and the status words are held while the request and acknowledge are high, and each side captures them only on the synchronized handshake"
