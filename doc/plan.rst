@@ -768,8 +768,8 @@ tree, routing, static IR drop and sign-off figures are in the run records.
      - 20,283 um²
      - synthesis at the freeze
    * - Core and utilization
-     - 509.76 x 336.96 um, 56.0%
-     - placement r7
+     - 506.30 x 328.32 um, 56.0% (509.76 x 336.96 um in r7)
+     - A0 floorplan at the freeze
    * - Lane band height
      - 149.8 um
      - placement r7
