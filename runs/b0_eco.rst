@@ -56,5 +56,17 @@ Clock of the routed tree, from the ECO's arrivals (``scripts/check_clock.py``; t
 The SRAM clock pins come earliest. SLVT share 23.7% of cells and hold buffers 2.1% of the cell area
 (``scripts/check_cells.py``).
 
-The whole sign-off run of B0 (``signoff/ldpc_decoder_b0.toml``) was not run in this session: A0's whole run
-took the machine first, and one whole run goes at a time.
+The whole sign-off run of B0 (``signoff/ldpc_decoder_b0.toml``) was not made in this session: A0's whole run
+took the machine first, and one whole run goes at a time. A run of its lock, frozen and goals checks alone gave:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 1148 s
+   ERROR goals        0 of 2 items passed, 0 s
+           error bench_sector_cycles: this run measured no figure bench_sector_cycles; ...
+           error eco_changed_pct: this run measured no figure placed_cells; ...
+
+Ports, logic, clock tree, pins, pin order and outline are those of A0. The goals need the figures of the
+bench and placement checks, which only a whole run measures; the change share stands at 0.54% by the ECO's
+own count.
