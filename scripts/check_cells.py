@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a layout netlist to the specification's SLVT share and hold-buffer area.
-
-Cells are the standard-cell instances of the netlist (macros, fill, decap and taps left out).
-SLVT cells carry the _SL suffix, and hold buffers are the instances that hold repair names
-hold<N>. Areas come from the SIZE lines of the LEF files given.
-"""
-
 import argparse
 import re
 import sys
@@ -33,7 +26,7 @@ def read_sizes(lef_files):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="hold a layout netlist to the SLVT share and the hold-buffer area")
     parser.add_argument("netlist")
     parser.add_argument("lef", nargs="+")
     args = parser.parse_args()

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the clock arrivals that a layout step wrote to the specification's insertion and skew limits.
-
-The file has one line a sink: corner, pin, early and late arrival of the rising edge in ps, as
-flow/clock_arrivals.tcl writes it for every clk register and SRAM clock pin. A sink's insertion
-delay is the midpoint of its early and late arrival, which takes out the 5% derates; skew is the
-spread of those midpoints over all sinks of a corner. Both the slow and the fast corner must be
-present.
-"""
-
 import csv
 import sys
 
@@ -22,6 +13,7 @@ def main():
     times = {}
     with open(sys.argv[1], newline="") as table:
         for row in csv.DictReader(table, delimiter="\t"):
+            # a sink's insertion delay is the midpoint of its early and late arrival, which takes out the derates
             middle = (float(row["early_ps"]) + float(row["late_ps"])) / 2
             times.setdefault(row["corner"], []).append((middle, float(row["late_ps"]), row["pin"]))
 
