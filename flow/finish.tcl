@@ -91,7 +91,14 @@ with_output_to_variable slews {report_check_types -max_slew -violators}
 set_max_transition 120 [current_design]
 set slow_nets {}
 foreach {-> pin} [regexp -all -line -inline {^(\S+)\s+90\.00\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slews] {
-  lappend slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  # a port over the limit is reported by its own name, and its net carries the same one
+  set objects [get_pins -quiet $pin]
+  if {![llength $objects]} {
+    set objects [get_ports -quiet $pin]
+  }
+  if {[llength $objects]} {
+    lappend slow_nets [get_full_name [get_nets -of_objects $objects]]
+  }
 }
 set instances 0
 foreach inst [$block getInsts] {
