@@ -40,9 +40,10 @@ merged GDS. It does not meet timing. Its purpose was to make every miss visible 
      - 123 router violations
    * - finish
      - 173 s
-     -
-     -
-     - fill, DEF, per-corner SPEF and GDS written; the reports after them stopped (STA-2204)
+     - -219.5
+     - -0.5 (FF)
+     - fill, DEF, per-corner SPEF and GDS written; the reports after them stopped (STA-2204), and a rerun of
+       the stage with the port lookup mended gave the figures
 
 The route gate would have stopped at the global route, which left three tracks over on one gcell edge. The pass was run with ``ROUTE_GATE=report`` to reach sign-off, and the
 misses are listed in ``signoff/pending``.

@@ -24,6 +24,12 @@ cores. The lines below are what it had printed when this record was written.
            fail outputs: 32 of 467 outputs differ from the synthesised netlist: scan_out[0], ...
            fail registers: 34818 of 34822 registers' next states differ from the synthesised netlist: ...
            note: scan that the synthesised netlist lacks goes in [[inserted]] (signoff help logic)
+   PASS  gatesim      24 of 24 items passed, 3050 s
+   PASS  mutants      2 of 2 items passed, 3248 s
+
+Every bench run passed on the synthesized and on the final netlist, from three random starts and from all
+ones. The mutants' survivors stayed within the bars; among them are a constant of the scoreboard's touched
+flag, the operand store's write gate at a layer's last position, and the window port's step count.
 
 Diagnosis by class:
 
