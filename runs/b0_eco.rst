@@ -47,8 +47,9 @@ cells, and the ECO took 648 buffers and 587 resizes. Hold now meets the B0 uncer
 is A0's: the ECO repairs setup only where it made it worse, and A0's misses need the RTL changes of the A0
 record.
 
-Open after the ECO: 13 data pins at the slow corner and 12 at the fast one stay over 90 ps, in the crowded top
-of the lane band, where new buffers took long detours. The 14 clock pins over 90 ps belong to the frozen clock
+Open after the ECO: 13 data pins at the slow corner and 12 at the fast one stay over 90 ps. They are two-pin
+nets that cross a posterior SRAM, most of them on buffers the ECO added, and no buffer can stand over the macro,
+so every round leaves them. The 14 clock pins over 90 ps belong to the frozen clock
 tree and can only be mended in A0's tree. The router left 122 violations, as in A0.
 
 Clock of the routed tree, from the ECO's arrivals (``scripts/check_clock.py``; the tree is A0's): insertion
