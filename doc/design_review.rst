@@ -5,7 +5,7 @@ The architecture plan was reviewed before design work by working concrete cases 
 the specification was reviewed again after the fixes (SR-1 to SR-5). The Murphi models of the ordering protocol
 then found four more cases (OM-1 to OM-4), which the *Ordering protocol models* describe, and a reading of the
 RTL after the freeze found one more (LR-1). Each finding below has a failing case, and the design follows the
-fix given, except LR-1, which is open. Serious findings corrupt data, hang the block, lose
+fix given. Serious findings corrupt data, hang the block, lose
 throughput or break a target, and minor ones are gaps in the rules.
 
 The last column names the checks that cover each finding. These checks exist:
@@ -317,6 +317,6 @@ clock-domain crossing. The first clock tree and the first routed A0 have no run 
      - A read of the window port that is still on its way when its job commits or aborts can land in the buffer
        of the next job, which then steps stale data. Found by reading the RTL after the freeze, not by a run.
      - serious
-     - Open in A0 and B0. The fix cancels every read still on its way at a job's end and takes ownership only
-       after the prior read is issued; it waits for the next RTL change.
+     - Fixed after the freeze: a commit or abort cancels every read of the job still on its way, as the close
+       and a new refresh already did. Ownership was already taken only once the prior read is issued.
      - none yet; the bench does not reach it

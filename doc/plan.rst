@@ -472,7 +472,8 @@ A refresh job may take column c only when c is not in flight, not awaiting outpu
 entries. It reads the prior of c as it takes ownership, then the posterior if c is touched, computes the new values
 a quarter a cycle, and commits the posterior (of a touched column) and the prior in one cycle in which both are
 free. The flags and the look-ahead are checked one cycle before ownership is taken, and the commit must come within
-31 cycles of that check, or the job aborts without writing. Since R0 advances at most one entry a cycle, a column
+31 cycles of that check, or the job aborts without writing. A read of the job that is still on its way when the job commits or
+aborts is cancelled, so it never lands in the buffers of the next job (LR-1). Since R0 advances at most one entry a cycle, a column
 outside the look-ahead is read 32 cycles later at the earliest, and the commit is visible to that read. The rules
 apply to untouched columns as well, so a prior-only refresh cannot race the column's first read (SR-3). An aborted
 refresh is tried again while the window is open. A refresh that owns its column at the close may still commit, and
@@ -544,7 +545,9 @@ synchronizer in its own domain (``ldpc_reset_sync``, non-scan flops with asynchr
 ``test_mode`` bypasses. All other registers have a synchronous reset, or none in pure datapath, because no ASAP7
 scan flop has an asynchronous reset. The clock runs during reset. Ready and valid outputs are forced low while
 their domain's synchronized reset is asserted, and since the synchronizer output falls asynchronously this takes
-effect before any clock edge. Clock gates (``ldpc_clock_gate``, ``ICGx1_ASAP7_75t_R``) have their enable forced on
+effect before any clock edge. The gates that force the ports low take a copy of the synchronizer's second
+stage (``port_reset_n``) that drives nothing else, so the assertion reaches the ports without passing through
+the reset tree; the copy samples the same first stage on the same edge and releases in the same cycle. Clock gates (``ldpc_clock_gate``, ``ICGx1_ASAP7_75t_R``) have their enable forced on
 while their domain is in reset, so gated registers reset too, and their test enable is ``scan_en``.
 
 Settings and status cross between the domains by a four-phase request and acknowledge that runs continuously. In

@@ -45,19 +45,23 @@ module ldpc_decoder (
 
   logic reset_n;
   logic apb_reset_n;
+  logic port_reset_n;
+  logic apb_port_reset_n;
 
   ldpc_reset_sync u_reset_sync (
     .clock      (clk),
     .reset_in_n (rst_n),
     .test_mode  (test_mode),
-    .reset_out_n(reset_n)
+    .reset_out_n(reset_n),
+    .port_reset_n(port_reset_n)
   );
 
   ldpc_reset_sync u_apb_reset_sync (
     .clock      (apb_clk),
     .reset_in_n (apb_rst_n),
     .test_mode  (test_mode),
-    .reset_out_n(apb_reset_n)
+    .reset_out_n(apb_reset_n),
+    .port_reset_n(apb_port_reset_n)
   );
 
   // register file and its crossing
@@ -91,7 +95,7 @@ module ldpc_decoder (
 
   assign apb_prdata = apb_read_data;
   assign apb_pslverr = apb_error;
-  assign apb_pready = apb_reset_n;
+  assign apb_pready = apb_port_reset_n;
 
   ldpc_register_link u_link (
     .clock            (clk),
@@ -595,7 +599,7 @@ module ldpc_decoder (
   );
 
   // ready and valid fall as soon as the reset asserts
-  assign det_llr_ready = llr_ready & reset_n;
+  assign det_llr_ready = llr_ready & port_reset_n;
 
   ldpc_window_port u_window (
     .clock            (clk),
@@ -640,7 +644,7 @@ module ldpc_decoder (
     .det_ext_sector   (det_ext_sector)
   );
 
-  assign det_ext_valid = ext_valid & reset_n;
+  assign det_ext_valid = ext_valid & port_reset_n;
 
   // decoded output
 
@@ -667,7 +671,7 @@ module ldpc_decoder (
     .sectors       (sectors)
   );
 
-  assign dec_valid = decoded_valid & reset_n;
+  assign dec_valid = decoded_valid & port_reset_n;
 
   // status words for the register file
   assign status = {filled, drop_sync, drop_gather, drop_refresh, drop_column, sectors, window_open, gathering_tag, sector_tag, gathering, decoding};

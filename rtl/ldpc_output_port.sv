@@ -99,22 +99,25 @@ module ldpc_output_port (
     end
   end
 
-  // reads in flight and the beat queue, head first
+  // reads in flight and the beat queue
 
   logic        reading;
   logic        arriving;
   logic        reading_last;
   logic        arriving_last;
-  logic [2:0]  queued;
-  logic [2:0]  in_flight;
+  logic [1:0]  queued;
+  logic [1:0]  queued_next;
+  logic [1:0]  in_flight;
   logic        pop;
   logic [128:0] entry [3];
-  logic [2:0]  entry_valid;
   logic [128:0] incoming;
+  logic [2:0]  write_place;
+  logic [2:0]  read_place;
+  logic [128:0] head;
 
-  assign in_flight = {2'd0, reading} + {2'd0, arriving};
-  assign request = awaiting_seen & ((queued + in_flight) < 3'd3);
-  assign pop = entry_valid[0] & dec_ready;
+  assign in_flight = {1'b0, reading} + {1'b0, arriving};
+  assign request = awaiting_seen & ((3'(queued) + 3'(in_flight)) < 3'd3);
+  assign pop = dec_valid & dec_ready;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -139,70 +142,57 @@ module ldpc_output_port (
     incoming[128] = arriving_last;
   end
 
-  // entries are valid from the head without gaps
-  always_comb begin
-    case (entry_valid)
-      3'b001: queued = 3'd1;
-      3'b011: queued = 3'd2;
-      3'b111: queued = 3'd3;
-      default: queued = 3'd0;
-    endcase
-  end
-
-  logic [2:0] tail;
-  logic [2:0] queued_next;
-
-  // the arriving beat goes behind the last valid entry, after the shift of a pop
-  assign tail = pop ? queued - 3'd1 : queued;
-  assign queued_next = queued - {2'd0, pop} + {2'd0, arriving};
-
+  // The queue is a ring of three places. An arriving beat is written into the place after the last one written,
+  // and the port reads the place after the last one taken, so dec_ready moves only the read place (one-hot), the
+  // count and the valid flag, and no data register waits for it.
   for (genvar k = 0; k < 3; k++) begin : g_entry
-    logic take_incoming;
-    logic take_next;
     logic entry_clock;
     logic [128:0] stored;
 
-    assign take_incoming = arriving & (tail == 3'(k));
-    if (k < 2) begin : g_shift
-      assign take_next = pop & (3'(k + 1) < queued);
-    end else begin : g_last
-      assign take_next = 1'b0;
-    end
-
     ldpc_clock_gate u_entry_gate (
       .clock      (clock),
-      .enable     (take_incoming | take_next),
+      .enable     (arriving & write_place[k]),
       .reset      (~reset_n),
       .test_enable(test_enable),
       .gated_clock(entry_clock)
     );
 
-    if (k < 2) begin : g_data
-      always_ff @(posedge entry_clock) begin
-        stored <= take_incoming ? incoming : entry[k+1];
-      end
-    end else begin : g_data
-      always_ff @(posedge entry_clock) begin
-        stored <= incoming;
-      end
+    always_ff @(posedge entry_clock) begin
+      stored <= incoming;
     end
 
     assign entry[k] = stored;
   end
 
+  assign queued_next = queued - {1'b0, pop} + {1'b0, arriving};
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      entry_valid <= '0;
+      queued <= '0;
+      dec_valid <= 1'b0;
+      write_place <= 3'b001;
+      read_place <= 3'b001;
     end else begin
-      for (int k = 0; k < 3; k++) begin
-        entry_valid[k] <= 3'(k) < queued_next;
+      queued <= queued_next;
+      dec_valid <= queued_next != 2'd0;
+      if (arriving) begin
+        write_place <= {write_place[1:0], write_place[2]};
+      end
+      if (pop) begin
+        read_place <= {read_place[1:0], read_place[2]};
       end
     end
   end
 
-  assign dec_valid = entry_valid[0];
-  assign dec_data = entry[0][127:0];
-  assign dec_last = entry[0][128];
+  always_comb begin
+    head = '0;
+    for (int k = 0; k < 3; k++) begin
+      head = head | ({129{read_place[k]}} & entry[k]);
+    end
+  end
+
+  assign dec_data = head[127:0];
+  assign dec_last = head[128];
 
   // completed sectors, counted one cycle after the last beat is taken
 
@@ -213,7 +203,7 @@ module ldpc_output_port (
       sectors <= '0;
       last_taken <= 1'b0;
     end else begin
-      last_taken <= pop & entry[0][128];
+      last_taken <= pop & dec_last;
       if (last_taken) begin
         sectors <= sectors + 16'd1;
       end
@@ -222,6 +212,8 @@ module ldpc_output_port (
 
   // checks
 
-  queue_never_full: assert property (@(posedge clock) disable iff (!reset_n) arriving |-> !(entry_valid[2] && !pop));
+  queue_never_full: assert property (@(posedge clock) disable iff (!reset_n) arriving |-> !(queued == 2'd3 && !pop));
+  valid_follows_count: assert property (@(posedge clock) disable iff (!reset_n) dec_valid == (queued != 2'd0));
+  places_one_hot: assert property (@(posedge clock) disable iff (!reset_n) $onehot(write_place) && $onehot(read_place));
 
 endmodule

@@ -168,6 +168,11 @@ module ldpc_window_port (
   assign start_steps = start_walk | ((state == Own) & job_touched & prior_loaded & posterior_loaded & ~stepped & in_time);
   assign discard = sector_start | ~window_open | start_refresh;
 
+  // a read still on its way when its job commits or aborts belongs to no later job, so it is cancelled too
+  logic cancel;
+
+  assign cancel = discard | commit | abort;
+
   always_comb begin
     prior_access = 1'b0;
     posterior_access = 1'b0;
@@ -305,11 +310,11 @@ module ldpc_window_port (
       prior_loaded <= 1'b0;
       posterior_loaded <= 1'b0;
     end else begin
-      prior_pending <= prior_access & ~prior_write & ~discard;
-      prior_arriving <= prior_pending & ~discard;
-      posterior_pending <= posterior_access & ~posterior_write & ~discard;
-      posterior_arriving <= posterior_pending & ~discard;
-      if (discard || start_steps || commit || abort) begin
+      prior_pending <= prior_access & ~prior_write & ~cancel;
+      prior_arriving <= prior_pending & ~cancel;
+      posterior_pending <= posterior_access & ~posterior_write & ~cancel;
+      posterior_arriving <= posterior_pending & ~cancel;
+      if (cancel || start_steps) begin
         prior_loaded <= 1'b0;
         posterior_loaded <= 1'b0;
       end else begin
@@ -330,7 +335,6 @@ module ldpc_window_port (
   logic       step_refresh;
   logic       step_zero;
   logic [1:0] step_quarter;
-  logic [3:0] step_select [8];
   logic [3:0] new_select [8];
 
   assign step = steps_left != 3'd0;
@@ -343,7 +347,6 @@ module ldpc_window_port (
       step_zero <= 1'b0;
       step_quarter <= '0;
       for (int g = 0; g < 8; g++) begin
-        step_select[g] <= 4'd1;
         new_select[g] <= '0;
       end
     end else begin
@@ -368,14 +371,12 @@ module ldpc_window_port (
       end else if (step) begin
         step_quarter <= step_quarter + 2'd1;
       end
-      // the quarter also in one-hot form, a copy for every four lanes, to drive the selects straight. The selects of
-      // the new LLRs are zero outside a refresh.
+      // the quarter of the new LLRs in one-hot form, a copy for every four lanes, to drive the selects straight;
+      // zero outside a refresh
       for (int g = 0; g < 8; g++) begin
         if (start_steps) begin
-          step_select[g] <= 4'd1;
           new_select[g] <= {3'd0, state == Own};
         end else if (step) begin
-          step_select[g] <= {step_select[g][2:0], step_select[g][3]};
           new_select[g] <= {new_select[g][2:0], new_select[g][3]};
         end
       end
@@ -392,13 +393,12 @@ module ldpc_window_port (
     logic [5:0] new_llr;
     logic [8:0] sum;
 
+    // the work and prior buffers shift a quarter towards place 0 at each step, so the step always reads place 0
     always_comb begin
-      posterior_llr = '0;
-      prior_llr = '0;
+      posterior_llr = work[0][8*i +: 8];
+      prior_llr = prior_buffer[6*i +: 6];
       new_llr = '0;
       for (int k = 0; k < 4; k++) begin
-        posterior_llr = posterior_llr | ({8{step_select[i / 4][k]}} & work[k][8*i +: 8]);
-        prior_llr = prior_llr | ({6{step_select[i / 4][k]}} & prior_buffer[192*k + 6*i +: 6]);
         new_llr = new_llr | ({6{new_select[i / 4][k]}} & refresh_data[192*k + 6*i +: 6]);
       end
     end
@@ -417,10 +417,10 @@ module ldpc_window_port (
     end
   end
 
-  // work buffer: the posterior read, then for a refresh the results quarter by quarter
+  // work buffer: the posterior read, shifted a quarter towards place 0 at every step. A refresh shifts its results
+  // in at place 3, so after its four steps the buffer holds them in quarter order for the commit.
   for (genvar k = 0; k < 4; k++) begin : g_work
     logic work_clock;
-    logic result;
     logic load;
 
     // a copy of the arrival for each quarter keeps the select fan-out short
@@ -428,15 +428,13 @@ module ldpc_window_port (
       if (!reset_n) begin
         load <= 1'b0;
       end else begin
-        load <= posterior_pending & ~discard;
+        load <= posterior_pending & ~cancel;
       end
     end
 
-    assign result = step & step_refresh & (step_quarter == 2'(k));
-
     ldpc_clock_gate u_work_gate (
       .clock      (clock),
-      .enable     (load | result),
+      .enable     (load | step),
       .reset      (~reset_n),
       .test_enable(test_enable),
       .gated_clock(work_clock)
@@ -444,26 +442,45 @@ module ldpc_window_port (
 
     logic [255:0] stored;
 
-    always_ff @(posedge work_clock) begin
-      stored <= load ? port_data[256*k +: 256] : computed;
+    if (k < 3) begin : g_shift
+      always_ff @(posedge work_clock) begin
+        stored <= load ? port_data[256*k +: 256] : work[k+1];
+      end
+    end else begin : g_result
+      always_ff @(posedge work_clock) begin
+        stored <= load ? port_data[256*k +: 256] : computed;
+      end
     end
 
     assign work[k] = stored;
     assign posterior_write_data[256*k +: 256] = stored;
   end
 
-  logic prior_clock;
+  // prior buffer: the prior read, shifted a quarter towards place 0 at every step
+  for (genvar k = 0; k < 4; k++) begin : g_prior
+    logic prior_clock;
 
-  ldpc_clock_gate u_prior_gate (
-    .clock      (clock),
-    .enable     (prior_arriving),
-    .reset      (~reset_n),
-    .test_enable(test_enable),
-    .gated_clock(prior_clock)
-  );
+    ldpc_clock_gate u_prior_gate (
+      .clock      (clock),
+      .enable     (prior_arriving | step),
+      .reset      (~reset_n),
+      .test_enable(test_enable),
+      .gated_clock(prior_clock)
+    );
 
-  always_ff @(posedge prior_clock) begin
-    prior_buffer <= prior_data;
+    logic [191:0] stored;
+
+    if (k < 3) begin : g_shift
+      always_ff @(posedge prior_clock) begin
+        stored <= prior_arriving ? prior_data[192*k +: 192] : prior_buffer[192*(k+1) +: 192];
+      end
+    end else begin : g_last
+      always_ff @(posedge prior_clock) begin
+        stored <= prior_arriving ? prior_data[192*k +: 192] : stored;
+      end
+    end
+
+    assign prior_buffer[192*k +: 192] = stored;
   end
 
   // extrinsic buffer: quarter 0 goes straight into the beat register at the port, quarters 1 to 3 wait in places of
