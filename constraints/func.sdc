@@ -76,6 +76,12 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [all
 if {[catch {mean_clock_arrival clk} clk_arrival]} {
     set clk_arrival [mean_clock_arrival clk slow]
 }
+# Before the tree is built the clocks are ideal and the arrival reads 0, which would hold this
+# asynchronous path to a bound about 400 ps tighter than the built tree gives. Until then it takes
+# 300 ps, below the 380 ps insertion that the tree is allowed and below any tree built so far.
+if {$clk_arrival == 0.0} {
+    set clk_arrival 300.0
+}
 set_max_delay [expr {$clk_period + $clk_arrival}] -ignore_clock_latency -from [get_ports rst_n] \
     -to [get_ports {det_llr_ready det_ext_valid dec_valid}]
 # rst_n is released through the synchronizer, so it has no hold requirement

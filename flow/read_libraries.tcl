@@ -24,6 +24,10 @@ foreach corner $corners {
   }
 }
 
+# The weakest sizes (xp33, x1p) gave repairs stages of 160 ps and slews of 250 ps on long nets. Synthesis
+# already leaves them out.
+set_dont_use [get_lib_cells {*xp33_ASAP7* *x1p*_ASAP7*}]
+
 if {[info exists ::env(IN)]} {
   read_db $::env(IN).odb
 } else {

@@ -112,7 +112,7 @@ module ldpc_output_port (
   logic [128:0] entry [3];
   logic [128:0] incoming;
   logic [2:0]  write_place;
-  logic [2:0]  read_place;
+  logic [2:0]  read_place [8];
   logic [128:0] head;
 
   assign in_flight = {1'b0, reading} + {1'b0, arriving};
@@ -171,7 +171,9 @@ module ldpc_output_port (
       queued <= '0;
       dec_valid <= 1'b0;
       write_place <= 3'b001;
-      read_place <= 3'b001;
+      for (int g = 0; g < 8; g++) begin
+        read_place[g] <= 3'b001;
+      end
     end else begin
       queued <= queued_next;
       dec_valid <= queued_next != 2'd0;
@@ -179,15 +181,20 @@ module ldpc_output_port (
         write_place <= {write_place[1:0], write_place[2]};
       end
       if (pop) begin
-        read_place <= {read_place[1:0], read_place[2]};
+        for (int g = 0; g < 8; g++) begin
+          read_place[g] <= {read_place[g][1:0], read_place[g][2]};
+        end
       end
     end
   end
 
+  // the read place has a copy for every 17 bits of the port
   always_comb begin
     head = '0;
-    for (int k = 0; k < 3; k++) begin
-      head = head | ({129{read_place[k]}} & entry[k]);
+    for (int j = 0; j < 129; j++) begin
+      for (int k = 0; k < 3; k++) begin
+        head[j] = head[j] | (read_place[j / 17][k] & entry[k][j]);
+      end
     end
   end
 
@@ -214,6 +221,7 @@ module ldpc_output_port (
 
   queue_never_full: assert property (@(posedge clock) disable iff (!reset_n) arriving |-> !(queued == 2'd3 && !pop));
   valid_follows_count: assert property (@(posedge clock) disable iff (!reset_n) dec_valid == (queued != 2'd0));
-  places_one_hot: assert property (@(posedge clock) disable iff (!reset_n) $onehot(write_place) && $onehot(read_place));
+  places_one_hot: assert property (@(posedge clock) disable iff (!reset_n) $onehot(write_place) && $onehot(read_place[0]));
+  read_copies_equal: assert property (@(posedge clock) disable iff (!reset_n) read_place[1] == read_place[0] && read_place[2] == read_place[0] && read_place[3] == read_place[0] && read_place[4] == read_place[0] && read_place[5] == read_place[0] && read_place[6] == read_place[0] && read_place[7] == read_place[0]);
 
 endmodule

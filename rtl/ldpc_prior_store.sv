@@ -100,7 +100,7 @@ module ldpc_prior_store (
 
   logic [767:0] row_data [2];
   logic         access_row;
-  logic         data_row;
+  logic [23:0]  data_row;
 
   for (genvar r = 0; r < 2; r++) begin : g_row
     for (genvar m = 0; m < 6; m++) begin : g_macro
@@ -116,19 +116,23 @@ module ldpc_prior_store (
   end
 
   // read data of the row read two cycles before
+  // The row select has a copy for every 32 bits, so that no select net spans the 768 bits of both rows.
 
   always_ff @(posedge clock) begin
     access_row <= prior_read ? prior_row : window_row;
-    data_row <= access_row;
+    data_row <= {24{access_row}};
   end
 
-  assign read_data = data_row ? row_data[1] : row_data[0];
+  for (genvar k = 0; k < 24; k++) begin : g_select
+    assign read_data[32*k +: 32] = data_row[k] ? row_data[1][32*k +: 32] : row_data[0][32*k +: 32];
+  end
 
   // checks
 
   one_reader: assert property (@(posedge clock) disable iff (!reset_n) !(prior_read && window_access && !window_write));
   one_access_a_row: assert property (@(posedge clock) disable iff (!reset_n) !(read_hit[0] && (window_hit[0] || fill_hit[0])) && !(read_hit[1] && (window_hit[1] || fill_hit[1])));
   window_on_free_row: assert property (@(posedge clock) disable iff (!reset_n) !(window_access && !window_free));
+  row_copies_equal: assert property (@(posedge clock) disable iff (!reset_n) data_row == {24{data_row[0]}});
   one_write_a_cycle: assert property (@(posedge clock) disable iff (!reset_n) !(window_access && window_write && fill_grant));
 
 endmodule

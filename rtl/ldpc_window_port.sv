@@ -335,7 +335,6 @@ module ldpc_window_port (
   logic       step_refresh;
   logic       step_zero;
   logic [1:0] step_quarter;
-  logic [3:0] new_select [8];
 
   assign step = steps_left != 3'd0;
 
@@ -346,9 +345,6 @@ module ldpc_window_port (
       step_refresh <= 1'b0;
       step_zero <= 1'b0;
       step_quarter <= '0;
-      for (int g = 0; g < 8; g++) begin
-        new_select[g] <= '0;
-      end
     end else begin
       if (abort) begin
         steps_left <= '0;
@@ -371,38 +367,22 @@ module ldpc_window_port (
       end else if (step) begin
         step_quarter <= step_quarter + 2'd1;
       end
-      // the quarter of the new LLRs in one-hot form, a copy for every four lanes, to drive the selects straight;
-      // zero outside a refresh
-      for (int g = 0; g < 8; g++) begin
-        if (start_steps) begin
-          new_select[g] <= {3'd0, state == Own};
-        end else if (step) begin
-          new_select[g] <= {new_select[g][2:0], new_select[g][3]};
-        end
-      end
     end
   end
 
   logic [255:0] work [4];
-  logic [767:0] prior_buffer;
+  logic [895:0] difference;
   logic [255:0] computed;
 
   for (genvar i = 0; i < 32; i++) begin : g_lane
     logic [7:0] posterior_llr;
-    logic [5:0] prior_llr;
-    logic [5:0] new_llr;
+    logic [6:0] change;
     logic [8:0] sum;
 
-    // the work and prior buffers shift a quarter towards place 0 at each step, so the step always reads place 0
-    always_comb begin
-      posterior_llr = work[0][8*i +: 8];
-      prior_llr = prior_buffer[6*i +: 6];
-      new_llr = '0;
-      for (int k = 0; k < 4; k++) begin
-        new_llr = new_llr | ({6{new_select[i / 4][k]}} & refresh_data[192*k + 6*i +: 6]);
-      end
-    end
-    assign sum = {posterior_llr[7], posterior_llr} + {{3{new_llr[5]}}, new_llr} - {{3{prior_llr[5]}}, prior_llr};
+    // the work and difference buffers shift a quarter towards place 0 at each step, so the step always reads place 0
+    assign posterior_llr = work[0][8*i +: 8];
+    assign change = difference[7*i +: 7];
+    assign sum = {posterior_llr[7], posterior_llr} + {{2{change[6]}}, change};
 
     always_comb begin
       if (step_zero) begin
@@ -456,31 +436,61 @@ module ldpc_window_port (
     assign posterior_write_data[256*k +: 256] = stored;
   end
 
-  // prior buffer: the prior read, shifted a quarter towards place 0 at every step
-  for (genvar k = 0; k < 4; k++) begin : g_prior
-    logic prior_clock;
+  // difference buffer
+  // The prior read lands in it and is turned into N - P in the next cycle (N is 0 outside a refresh), before the
+  // first step can start, so a step adds one term. It then shifts a quarter towards place 0 at every step.
+  logic prior_landed;
 
-    ldpc_clock_gate u_prior_gate (
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      prior_landed <= 1'b0;
+    end else begin
+      prior_landed <= prior_arriving & ~cancel;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_difference
+    logic difference_clock;
+    logic [223:0] stored;
+    logic [223:0] landed;
+    logic [223:0] shifted;
+
+    ldpc_clock_gate u_difference_gate (
       .clock      (clock),
-      .enable     (prior_arriving | step),
+      .enable     (prior_arriving | prior_landed | step),
       .reset      (~reset_n),
       .test_enable(test_enable),
-      .gated_clock(prior_clock)
+      .gated_clock(difference_clock)
     );
 
-    logic [191:0] stored;
+    for (genvar i = 0; i < 32; i++) begin : g_lane
+      logic [5:0] prior_llr;
+      logic [5:0] new_llr;
+
+      assign prior_llr = stored[7*i +: 6];
+      assign new_llr = (state == Idle) ? 6'd0 : refresh_data[192*k + 6*i +: 6];
+      assign landed[7*i +: 7] = {new_llr[5], new_llr} - {prior_llr[5], prior_llr};
+    end
 
     if (k < 3) begin : g_shift
-      always_ff @(posedge prior_clock) begin
-        stored <= prior_arriving ? prior_data[192*k +: 192] : prior_buffer[192*(k+1) +: 192];
-      end
+      assign shifted = difference[224*(k+1) +: 224];
     end else begin : g_last
-      always_ff @(posedge prior_clock) begin
-        stored <= prior_arriving ? prior_data[192*k +: 192] : stored;
+      assign shifted = stored;
+    end
+
+    always_ff @(posedge difference_clock) begin
+      if (prior_arriving) begin
+        for (int i = 0; i < 32; i++) begin
+          stored[7*i +: 7] <= {1'b0, prior_data[192*k + 6*i +: 6]};
+        end
+      end else if (prior_landed) begin
+        stored <= landed;
+      end else begin
+        stored <= shifted;
       end
     end
 
-    assign prior_buffer[192*k +: 192] = stored;
+    assign difference[224*k +: 224] = stored;
   end
 
   // extrinsic buffer: quarter 0 goes straight into the beat register at the port, quarters 1 to 3 wait in places of
@@ -596,6 +606,7 @@ module ldpc_window_port (
 
   owned_column_not_read: assert property (@(posedge clock) disable iff (!reset_n) (state == Own && timer < 5'd30) |-> !(lookahead_valid[0] && lookahead_column[0] == job_column));
   no_overwrite: assert property (@(posedge clock) disable iff (!reset_n) !(first_beat && det_ext_valid) && !(step && !step_refresh && step_quarter != 2'd0 && extrinsic_valid[step_quarter]));
+  difference_before_steps: assert property (@(posedge clock) disable iff (!reset_n) prior_landed |-> !step && !prior_arriving);
   loads_between_steps: assert property (@(posedge clock) disable iff (!reset_n) !(posterior_arriving && steps_left > 3'd1));
 
 endmodule
