@@ -49,7 +49,9 @@ The last column names the checks that cover each finding. These checks exist:
    * - protocol
      - Testbench run. The models' counterexamples as directed cases at the ports: the extrinsic tag across a sector
        start, the slot release at the close, the look-ahead boundary, a refresh gathered in the cycle of the close,
-       the early close with 2 and with 1 iteration, and the hand-over under long output back-pressure.
+       the early close with 2 and with 1 iteration, and the hand-over under long output back-pressure. The run also
+       holds the late read of LR-1, in which refreshes of an untouched column commit with their prior read still on
+       its way, each just ahead of a run of first touches.
    * - generator
      - The checks of ``scripts/gen_code.py`` in the *Kayagum-LDPC design plan* (section Generator), the operand
        port check included, and the planted matrices in ``tests/gen/`` (read before write-back, read one cycle
@@ -319,4 +321,4 @@ clock-domain crossing. The first clock tree and the first routed A0 have no run 
      - serious
      - Fixed after the freeze: a commit or abort cancels every read of the job still on its way, as the close
        and a new refresh already did. Ownership was already taken only once the prior read is issued.
-     - none yet; the bench does not reach it
+     - protocol (late read, the commit form only)

@@ -18,6 +18,8 @@ module ldpc_decoder_tb;
   localparam int SECTOR_CYCLES = 9216;
   localparam int LINE_RATE_SPACING = 8;
   localparam int START_DELAY = 4;
+  // cycles from a refresh's last beat to its prior read when the prior is free, not seen at the ports
+  localparam int REFRESH_READ_DELAY = 5;
 
   // clocks and resets
   logic clk;
@@ -1986,6 +1988,96 @@ module ldpc_decoder_tb;
     end_case("close drop");
   endtask
 
+  // R0 entries of iteration 1 up to last that begin a run of at least five first touches after four entries
+  // without one
+  function automatic void first_touch_runs(int last, ref int starts[$]);
+    bit run;
+    starts.delete();
+    for (int e = 4; e <= last; e++) begin
+      run = 1;
+      for (int k = -4; k <= 4; k++)
+        if ((column_first_entry[entry_column[e + k]] == e + k) != (k >= 0))
+          run = 0;
+      if (run)
+        starts.push_back(e);
+    end
+  endfunction
+
+  // late read: a refresh of an untouched column reads its prior as it takes ownership and can commit in the next
+  // cycle, while that read is still on its way. The walk then reads its next column, which is touched, and a run of
+  // first touches holds back the walk's prior read but not its posterior read, so a prior of the refresh that landed
+  // after the commit would be stepped as the walk's own. Each refresh is aimed so that its prior read falls two to
+  // four entries ahead of a run, and det_ext_ready is low over the end of its gather so that the walk holds a column
+  // and is not stepping when the refresh arrives. The first R0 and the refresh's prior read are not seen at the
+  // ports, so the aim is spread over two cycles either way.
+  task automatic protocol_late_read();
+    case_vectors vectors;
+    sector_record s[2];
+    logic [191:0] data[4];
+    int starts[$];
+    int column;
+    int attempt;
+    int on_time;
+    longint read_cycle;
+    longint complete;
+    bit ok;
+
+    vectors = load_case("zero_2it");
+    if (vectors == null)
+      return;
+    begin_case("late read: 2 iterations, K 1, unchanged refreshes of an untouched column ahead of runs of first touches");
+    write_config(vectors.iterations, 1, vectors.offset);
+    detector.refresh_complete.delete();
+
+    // the refreshed column stays untouched and out of the look-ahead past the last run
+    column = latest_first_touch_column();
+    first_touch_runs(column_first_entry[column] - 64, starts);
+    if (starts.size() == 0) begin
+      fail("late read: no run of first touches ahead of the last first touch");
+      return;
+    end
+    for (int n = 0; n < 2; n++) begin
+      s[n] = new_sector(vectors, n % vectors.sectors,
+                        $sformatf(", refreshes of column %0d ahead of %0d runs of first touches", column, starts.size()));
+      prediction.expect_vectors(s[n], vectors, n % vectors.sectors);
+      board.launch(s[n]);
+    end
+    detector.sector(s[0]);
+
+    attempt = 0;
+    on_time = 0;
+    for (int n = 0; n < 2; n++) begin
+      while (s[n].first_pass_accepted < BEATS)
+        @(posedge clk);
+      column_beats(s[n], column, data);
+      foreach (starts[i]) begin
+        read_cycle = s[n].last_first_pass_cycle + START_DELAY + longint'(starts[i] - 3 + attempt % 5 - 2);
+        complete = read_cycle - REFRESH_READ_DELAY;
+        attempt++;
+        while (cycle < complete - 12)
+          @(posedge clk);
+        ext_hold_until = complete + 2;
+        split_refresh(s[n], column, data, complete - 30, complete);
+        while (cycle < complete + 2)
+          @(posedge clk);
+        if (detector.refresh_complete.exists(column) && detector.refresh_complete[column] == complete)
+          on_time++;
+      end
+
+      // the next first pass keeps off the link until the last refresh
+      if (n == 0)
+        detector.sector(s[1]);
+    end
+
+    finish_sectors(2, cycle + 3 * SECTOR_CYCLES, "late read", ok);
+    board.flush();
+    note($sformatf("late read: %0d of %0d refreshes of column %0d complete in their planned cycle", on_time, attempt,
+                   column));
+    if (on_time < attempt / 2)
+      fail("late read: most refreshes missed their planned cycle, so the case does not apply");
+    end_case("late read");
+  endtask
+
   task automatic run_protocol();
     if (!code_ready) begin
       fail("the protocol run needs the code description");
@@ -2006,6 +2098,9 @@ module ldpc_decoder_tb;
       protocol_early_close("zero_2it");
       protocol_early_close("noisy_1it");
     end
+
+    if (protocol_part == "" || protocol_part == "late")
+      protocol_late_read();
 
     // the hand-over case goes last, because an assertion that fails inside the design ends the simulation
     if (protocol_part == "" || protocol_part == "handover")
