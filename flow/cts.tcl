@@ -62,18 +62,29 @@ foreach inst [$block getInsts] {
 }
 
 # trunk path
-# clk climbs the prior ring channel from its pin on M7, turns east over the ring on M6 and
-# ends in the lane band at the mean place of the registers, where the tap buffer starts the tree.
+# clk climbs the prior ring channel from its pin, turns east at the foot of the lane band, where the
+# south tier below leaves M6 free, and rises to the tap at the mean place of the registers, where
+# the tree starts. Run through the middle of the band, the trunk met the most crowded rows of the die.
 set clock_net [$block findNet clk]
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]
 set core [$block getCoreArea]
 set ring_top [$core yMin]
+set ring_east [$core xMin]
 set band_top [$core yMax]
+set south_top [$core yMin]
 foreach inst [$block getInsts] {
   switch -glob [$inst getName] {
-    u_prior* {set ring_top [expr {max($ring_top, [[$inst getBBox] yMax])}]}
+    u_prior* {
+      set ring_top [expr {max($ring_top, [[$inst getBBox] yMax])}]
+      set ring_east [expr {max($ring_east, [[$inst getBBox] xMax])}]
+    }
     u_posterior* {set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]}
+    u_operand* - u_message* {
+      if {[[$inst getMaster] isBlock]} {
+        set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+      }
+    }
   }
 }
 set sinks {}
@@ -96,26 +107,18 @@ foreach inst [$block getInsts] {
 set tap_x [expr {$sum_x / $registers}]
 set row_margin [expr {round(10.0 * $dbu)}]
 set tap_y [expr {min(max($sum_y / $registers, $ring_top + $row_margin), $band_top - $row_margin)}]
-set rise [expr {$tap_y - [$core yMin]}]
-set run [expr {abs($tap_x - $pin_x)}]
 
-# LVT buffers at most 225 um apart along it, the first at the pin and the last at the tap
-# At 150 um the trunk had one stage more, came out later on the estimates and left the band's
-# global routes more crowded.
+# LVT buffers at the pin, at the band's southwest corner beside the ring and at the tap, so that
+# no stage runs much over 250 um
+set corner_x [expr {$ring_east + round(5.0 * $dbu)}]
+set corner_y [expr {$south_top + round(2.0 * $dbu)}]
+set stops [list [list $pin_x [$core yMin] clk_trunk_0] [list $corner_x $corner_y clk_trunk_1] \
+  [list $tap_x $tap_y clk_tap]]
 set trunk_master BUFx16f_ASAP7_75t_L
-set steps [expr {int(ceil(($rise + $run) / (225.0 * $dbu)))}]
 set net $clock_net
 set trunk_nets {}
-for {set i 0} {$i <= $steps} {incr i} {
-  set along [expr {($rise + $run) * $i / $steps}]
-  if {$along <= $rise} {
-    set x $pin_x
-    set y [expr {[$core yMin] + $along}]
-  } else {
-    set x [expr {$pin_x + ($tap_x > $pin_x ? 1 : -1) * ($along - $rise)}]
-    set y $tap_y
-  }
-  set name [expr {$i < $steps ? "clk_trunk_$i" : "clk_tap"}]
+foreach stop $stops {
+  lassign $stop x y name
   set buffer [place_new $trunk_master $name $x $y]
   $buffer setPlacementStatus FIRM
   [$buffer findITerm A] connect $net
@@ -129,15 +132,14 @@ foreach pin $sinks {
   $pin disconnect
   $pin connect $tap_net
 }
-puts [format "trunk: %d buffers from (%.1f, %.1f) to the tap at (%.1f, %.1f) um" [expr {$steps + 1}] \
-  [microns $pin_x] [microns [$core yMin]] [microns $tap_x] [microns $tap_y]]
+puts [format "trunk: %d buffers from (%.1f, %.1f) by (%.1f, %.1f) to the tap at (%.1f, %.1f) um" \
+  [llength $stops] [microns $pin_x] [microns [$core yMin]] [microns $corner_x] [microns $corner_y] \
+  [microns $tap_x] [microns $tap_y]]
 
-# The trunk routes on M6 and M7 under a rule of twice their width and spacing. Their width tables
-# hold no double width, so the router draws these wires at the least width and without the
-# spacing, and the stages are slower than estimated (57 to 91 ps after extraction).
-# The next width in the table, 0.16 um, took five M6 tracks along the lane band, whose global
-# routes then overflowed. Upper tree levels route on M6 and M7 too.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The trunk routes on M6 and M7 at 0.16 um, the next width of their tables above the least, with
+# twice the spacing. Drawn at the least width, its stages took 57 to 91 ps after extraction. Upper
+# tree levels route on M6 and M7 too.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -189,7 +191,9 @@ set gated_nets {}
 foreach gate $gates {
   lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# SLVT tree buffers: with LVT the tree under the tap took about 260 ps in seven levels, which with
+# the trunk put the latest sink 60 ps over the 380 ps insertion limit
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets [join [concat $gated_nets apb_clk] " "] -buf_list $tree_buffers \
   -root_buf $trunk_master -sink_clustering_enable -balance_levels {*}$tree_options
 clock_tree_synthesis -clk_nets [$tap_net getName] -buf_list $tree_buffers \
@@ -198,17 +202,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM clocks
-# The SRAM clock pins hang on a branch of their own from the trunk, one stage ahead of the tap,
-# which the tree builder fills in and delay cells at its root then hold back until the earliest
-# SRAM lands just inside the skew window ahead of the latest register at both corners. The
-# earlier edge covers part of the SRAMs' 50 ps input hold. The advance is least at the fast
-# corner, where hold is shortest, so hold repair counts only on that share.
+# The SRAM clock pins hang on a branch of their own from the tap, which the tree builder fills in
+# and delay cells at its root then hold back until the earliest SRAM lands just inside the skew
+# window ahead of the latest register at both corners. The earlier edge covers part of the SRAMs'
+# 50 ps input hold. The advance is least at the fast corner, where hold is shortest, so hold
+# repair counts only on that share. The branch shares the whole trunk with the registers, because
+# the estimates take the trunk at the least width and its wide wires come out faster once routed.
 set skew_limit 60.0
 set guard 3.0
 set sram_net [odb::dbNet_create $block clk_sram_net]
 $sram_net setSigType CLOCK
-set branch [$block findInst clk_trunk_[expr {[llength [get_cells clk_trunk_*]] - 1}]]
-set trunk_end [[$branch findITerm A] getNet]
+set branch [$block findInst clk_tap]
+set trunk_end [[$branch findITerm Y] getNet]
 lassign [$branch getLocation] branch_x branch_y
 set sram_root [place_new BUFx12f_ASAP7_75t_L clk_sram_root $branch_x [expr {$branch_y + round(3.0 * $dbu)}]]
 [$sram_root findITerm A] connect $trunk_end

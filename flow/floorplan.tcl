@@ -129,23 +129,30 @@ proc channel_blockage {x y width height} {
   create_blockage -region [list $x $y [expr {$x + $width}] [expr {$y + $height}]] -soft
 }
 
+# Stacked macros stand 0.96 um (20 M4 tracks) apart, and the south tier 1.08 um east of the ring.
+# Abutted, the router left M4 spacing faults and shorts where wires reached pins at the seams.
+set stack_gap 0.96
+set seam_gap 1.08
+
 # prior ring: six stacks of two in the southwest corner; rows 0 and 1 of each macro face one channel
 # Stacks of three (the first plan) rise 252 um, past the bottom of the north tier, and closed off the
 # corner above them: its logic reached the band through a 9 um neck, which global routing filled to
 # 204%. Stacks of two leave the band open above the ring, and their channels open into it.
 set prior_channel $minimum_channel
-set stack_x [column_edges $x0 [lrepeat 6 $narrow_width] [lrepeat 3 $prior_channel 0]]
+# Columns of a stack pair stand 0.54 um apart: abutted, the corners of diagonal macros broke the M4
+# corner spacing where four macros met.
+set stack_x [column_edges $x0 [lrepeat 6 $narrow_width] [lrepeat 3 $prior_channel 0.54]]
 dict for {key inst} $prior {
   lassign [split $key ,] row macro
   set stack [expr {2 * ($macro / 2) + $row}]
   set orient [expr {$row == 0 ? "MY" : "R0"}]
-  put $inst [lindex $stack_x $stack] [expr {$y0 + ($macro % 2) * $narrow_height}] $orient
+  put $inst [lindex $stack_x $stack] [expr {$y0 + ($macro % 2) * ($narrow_height + $stack_gap)}] $orient
 }
 set ring_east [snap_up [expr {[lindex $stack_x 5] + $narrow_width}] 0.054]
-set ring_top [expr {$y0 + 2 * $narrow_height}]
+set ring_top [expr {$y0 + 2 * $narrow_height + $stack_gap}]
 foreach stack {0 2 4} {
   channel_blockage [expr {[lindex $stack_x $stack] + $narrow_width}] $y0 $prior_channel \
-    [expr {2 * $narrow_height}]
+    [expr {2 * $narrow_height + $stack_gap}]
 }
 
 # posterior store: north tier across the whole width, two rows of ten, each quarter over its own
@@ -157,17 +164,17 @@ if {$north_gap < 14.0} {
   error "gaps of [format %.2f $north_gap] um between the north tier pairs are under 14 um"
 }
 set north_x [column_edges $x0 [lrepeat 10 $wide_width] [lrepeat 5 $north_channel $north_gap]]
-set north_bottom [expr {$y1 - 2 * $wide_height}]
+set north_bottom [expr {$y1 - 2 * $wide_height - $stack_gap}]
 dict for {key inst} $posterior {
   lassign [split $key ,] bank quarter
   set slot [expr {5 * $quarter + $bank}]
   set column [expr {$slot / 2}]
   set orient [expr {$column % 2 ? "R0" : "MY"}]
-  put $inst [lindex $north_x $column] [expr {$north_bottom + ($slot % 2) * $wide_height}] $orient
+  put $inst [lindex $north_x $column] [expr {$north_bottom + ($slot % 2) * ($wide_height + $stack_gap)}] $orient
 }
 foreach column {0 2 4 6 8} {
   channel_blockage [expr {[lindex $north_x $column] + $wide_width}] $north_bottom $north_channel \
-    [expr {2 * $wide_height}]
+    [expr {2 * $wide_height + $stack_gap}]
 }
 
 # south tier: the operand pairs of quarters 0 and 1 stacked at the west end and those of quarters 2
@@ -185,17 +192,17 @@ set sign_width 0
 foreach pair $sign_pairs {
   set sign_width [expr {$sign_width + $narrow_width + $sign_channel + [lindex $pair 2]}]
 }
-set south_gap [snap_down [expr {($x1 - $ring_east - 2 * $operand_pair - $sign_width - 1.0) / 4}] 0.054]
+set south_gap [snap_down [expr {($x1 - $ring_east - $seam_gap - 2 * $operand_pair - $sign_width - 1.0) / 4}] 0.054]
 
-set operand_west [column_edges $ring_east [lrepeat 2 $wide_width] [list $operand_channel 0]]
+set operand_west [column_edges [expr {$ring_east + $seam_gap}] [lrepeat 2 $wide_width] [list $operand_channel 0]]
 set operand_east [column_edges [expr {$x1 - $operand_pair - 0.06}] [lrepeat 2 $wide_width] [list $operand_channel 0]]
 dict for {key inst} $operand {
   lassign [split $key ,] parity quarter
   set edges [expr {$quarter < 2 ? $operand_west : $operand_east}]
-  put $inst [lindex $edges $parity] [expr {$y0 + ($quarter % 2) * $wide_height}] [expr {$parity ? "R0" : "MY"}]
+  put $inst [lindex $edges $parity] [expr {$y0 + ($quarter % 2) * ($wide_height + $stack_gap)}] [expr {$parity ? "R0" : "MY"}]
 }
 foreach edges [list $operand_west $operand_east] {
-  channel_blockage [expr {[lindex $edges 0] + $wide_width}] $y0 $operand_channel [expr {2 * $wide_height}]
+  channel_blockage [expr {[lindex $edges 0] + $wide_width}] $y0 $operand_channel [expr {2 * $wide_height + $stack_gap}]
 }
 
 set x [expr {[lindex $operand_west 1] + $wide_width + $south_gap}]
@@ -209,7 +216,7 @@ foreach pair $sign_pairs {
 }
 
 # pins by side
-set band_bottom [expr {$y0 + 2 * $wide_height}]
+set band_bottom [expr {$y0 + 2 * $wide_height + $stack_gap}]
 set band_middle [expr {($band_bottom + $north_bottom) / 2}]
 set clock_x [expr {$x0 + $narrow_width + $prior_channel / 2}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
