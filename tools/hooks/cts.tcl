@@ -1,3 +1,8 @@
 # The tree builder spends skew on setup unless a limit bounds it. 35 ps leaves room for the SRAM
 # clocks ahead of the registers inside the 60 ps window.
 lappend tree_options -max_skew 35
+
+# The trunk nets keep to M6 and M7 but at their pins; one took 25 um of M4 at the least width.
+proc hold_trunk_layers {nets} {
+  set_net_routing -layers M6-M7 $nets
+}
