@@ -143,6 +143,9 @@ create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
+if {[llength [info procs hold_trunk_layers]]} {
+  hold_trunk_layers [lmap net $trunk_nets {$net getName}]
+}
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # wide clock gates toward the tap
