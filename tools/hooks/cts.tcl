@@ -2,6 +2,11 @@
 # clocks ahead of the registers inside the 60 ps window.
 lappend tree_options -max_skew 35
 
+# Gates with up to 1,088 registers across the band take five levels behind them. The tree builder
+# may copy a gate near its registers where the equivalence check can prove the copy; in run r13 it
+# made none.
+lappend tree_options -clone_clock_gates
+
 # The trunk nets keep to M6 and M7 but at their pins; one took 25 um of M4 at the least width.
 proc hold_trunk_layers {nets} {
   set_net_routing -layers M6-M7 $nets
