@@ -508,7 +508,8 @@ that falls closer to a clock edge than the reset-to-output delay counts as falli
        (design decision).
    * - ``rst_n`` released
      - The domain leaves reset at the second rising edge of ``clk`` after the release, or the third when the
-       release falls inside the synchronizer's sampling window. First-pass beats are dropped until a quarter-0
+       release falls inside the synchronizer's sampling window. ``det_llr_ready``, ``det_ext_valid`` and
+       ``dec_valid`` can rise from the next edge on. First-pass beats are dropped until a quarter-0
        beat of column 0. The ``clk`` side uses the CONFIG reset values until its first handshake round completes,
        which is long before a first sector can be complete.
    * - ``apb_rst_n`` asserted

@@ -545,9 +545,11 @@ synchronizer in its own domain (``ldpc_reset_sync``, non-scan flops with asynchr
 ``test_mode`` bypasses. All other registers have a synchronous reset, or none in pure datapath, because no ASAP7
 scan flop has an asynchronous reset. The clock runs during reset. Ready and valid outputs are forced low while
 their domain's synchronized reset is asserted, and since the synchronizer output falls asynchronously this takes
-effect before any clock edge. The gates that force the ports low take a copy of the synchronizer's second
-stage (``port_reset_n``) that drives nothing else, so the assertion reaches the ports without passing through
-the reset tree; the copy samples the same first stage on the same edge and releases in the same cycle. Clock gates (``ldpc_clock_gate``, ``ICGx1_ASAP7_75t_R``) have their enable forced on
+effect before any clock edge. The gates that force the ``clk`` ports low take a third flop after the
+synchronizer (``port_reset_n``, asserted asynchronously with the others) that drives nothing else, so the
+assertion reaches the ports without passing through the reset tree. The ports open one cycle after the domain
+leaves reset, and the gather accepts a beat only once they are open. Nothing is queued for an output in that
+cycle. Clock gates (``ldpc_clock_gate``, ``ICGx1_ASAP7_75t_R``) have their enable forced on
 while their domain is in reset, so gated registers reset too, and their test enable is ``scan_en``.
 
 Settings and status cross between the domains by a four-phase request and acknowledge that runs continuously. In

@@ -46,9 +46,8 @@ module ldpc_decoder (
   logic reset_n;
   logic apb_reset_n;
   logic port_reset_n;
-  logic apb_port_reset_n;
 
-  ldpc_reset_sync u_reset_sync (
+  ldpc_reset_sync #(.PORT_COPY(1)) u_reset_sync (
     .clock      (clk),
     .reset_in_n (rst_n),
     .test_mode  (test_mode),
@@ -56,12 +55,12 @@ module ldpc_decoder (
     .port_reset_n(port_reset_n)
   );
 
-  ldpc_reset_sync u_apb_reset_sync (
+  ldpc_reset_sync #(.PORT_COPY(0)) u_apb_reset_sync (
     .clock      (apb_clk),
     .reset_in_n (apb_rst_n),
     .test_mode  (test_mode),
     .reset_out_n(apb_reset_n),
-    .port_reset_n(apb_port_reset_n)
+    .port_reset_n()
   );
 
   // register file and its crossing
@@ -95,7 +94,7 @@ module ldpc_decoder (
 
   assign apb_prdata = apb_read_data;
   assign apb_pslverr = apb_error;
-  assign apb_pready = apb_port_reset_n;
+  assign apb_pready = apb_reset_n;
 
   ldpc_register_link u_link (
     .clock            (clk),
@@ -565,6 +564,7 @@ module ldpc_decoder (
     .test_enable      (scan_en),
     .det_llr_valid    (det_llr_valid),
     .det_llr_ready    (llr_ready),
+    .port_open        (port_reset_n),
     .det_llr_data     (det_llr_data),
     .det_llr_column   (det_llr_column),
     .det_llr_quarter  (det_llr_quarter),
@@ -675,5 +675,10 @@ module ldpc_decoder (
 
   // status words for the register file
   assign status = {filled, drop_sync, drop_gather, drop_refresh, drop_column, sectors, window_open, gathering_tag, sector_tag, gathering, decoding};
+
+  // checks
+  // The ports open a cycle after the domain leaves reset, when nothing is yet queued to leave them.
+
+  ports_open_empty: assert property (@(posedge clk) (reset_n && !port_reset_n && !test_mode) |-> !ext_valid && !decoded_valid);
 
 endmodule

@@ -5,6 +5,7 @@ module ldpc_gather (
 
   input  logic         det_llr_valid,
   output logic         det_llr_ready,
+  input  logic         port_open,
   input  logic [191:0] det_llr_data,
   input  logic [8:0]   det_llr_column,
   input  logic [1:0]   det_llr_quarter,
@@ -54,7 +55,8 @@ module ldpc_gather (
   logic         accept;
   logic         capture_clock;
 
-  assign accept = det_llr_valid & det_llr_ready;
+  // the port shows ready only once port_open rises, a cycle after the reset is released
+  assign accept = det_llr_valid & det_llr_ready & port_open;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
