@@ -78,6 +78,9 @@ if {$setup < 0 || [sta::worst_slack -min] < 0} {
   repair_design -slew_margin 17
   repair_timing -setup
   repair_timing -hold -hold_margin 5
+  # Hold buffers come last and drove long wires at up to 208 ps in run r13, so slew is repaired
+  # once more behind them.
+  repair_design -slew_margin 17
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
   lassign [congestion_map $reports/congestion.rpt $reports/congestion_map.rpt] overflow most
