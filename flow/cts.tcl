@@ -212,7 +212,9 @@ estimate_parasitics -placement
 # repair counts only on that share. The branch shares the whole trunk with the registers, because
 # the estimates take the trunk at the least width and its wide wires come out faster once routed.
 set skew_limit 60.0
-set guard 3.0
+# The SRAMs aim 20 ps inside the window. With 3 ps they came out 64.5 ps ahead of the latest register
+# once routed (run r13), over the 60 ps limit.
+set guard 20.0
 set sram_net [odb::dbNet_create $block clk_sram_net]
 $sram_net setSigType CLOCK
 set branch [$block findInst clk_tap]
