@@ -700,7 +700,7 @@ module ldpc_decoder_tb;
     vectors = load_case(case_name == "" ? "zero_2it" : case_name);
     if (vectors == null)
       return;
-    watchdog_cycles = 8 * longint'(vectors.iterations + 1) * ITERATION_CYCLES + 10000;
+    watchdog_cycles = 8 * longint'(vectors.iterations + 1) * ITERATION_CYCLES + 30000;
     reset_both();
     write_config(vectors.iterations, vectors.window, vectors.offset);
     restored_config = config_value;
@@ -721,7 +721,7 @@ module ldpc_decoder_tb;
           && detector.current.next && det_llr_ready === 1'b1)
         break;
     end
-    note($sformatf("rst_n asserted while %s decodes and %s gathers", s[0].label, s[1].label));
+    note($sformatf("rst_n asserted after %s has been sent, while %s gathers", s[0].label, s[1].label));
     assert_rst_n();
 
     // the rest of the lost sector keeps coming and is dropped until column 0 quarter 0
@@ -842,6 +842,77 @@ module ldpc_decoder_tb;
     settle_status();
     expect_counters(0, -1, 0, stale, 0, "after apb_rst_n");
     expect_register(SECTORS_ADDRESS, 4, "SECTORS after apb_rst_n", 32'h0000_FFFF);
+
+    reset_mid_decode();
+  endtask
+
+  // rst_n while one sector decodes, the sector before it is part way out on dec and the next one gathers. The
+  // output is slowed so that the decoding sector's first touches wait for it, which leaves columns in flight and
+  // awaiting output at the reset.
+  task automatic reset_mid_decode();
+    case_vectors noisy;
+    sector_record u[3];
+    sector_record v;
+    longint deadline;
+    int stale;
+    bit ok;
+
+    noisy = load_case("noisy_8it");
+    if (noisy == null)
+      return;
+    dec_ready_percent = 20;
+    board.echo = 0;
+    for (int n = 0; n < 3; n++) begin
+      u[n] = new_sector(noisy, n, ", abandoned in rst_n");
+      prediction.expect_model(u[n], "model of 2 iterations");
+      board.launch(u[n]);
+      detector.sector(u[n]);
+    end
+
+    deadline = cycle + 12 * ITERATION_CYCLES;
+    forever begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+      if (u[1].first_extrinsic_cycle >= 0)
+        board.echo = 1;
+      if ((u[1].extrinsic_value.size() > 4 && u[0].output_count > 0 && u[2].first_pass_accepted >= 4)
+          || cycle >= deadline)
+        break;
+    end
+    if (u[1].extrinsic_value.size() <= 4 || u[0].output_count == 0 || u[0].output_count >= COLUMNS
+        || u[2].first_pass_accepted < 4 || u[2].first_pass_accepted >= BEATS) begin
+      report_stuck("rst_n in mid-decode: the traffic never reached the planned state, so the case does not apply");
+      return;
+    end
+    note($sformatf("rst_n asserted while %s decodes (%0d extrinsic columns out), %s has %0d of 288 columns out on dec and %s has %0d beats gathered",
+                   u[1].label, u[1].extrinsic_value.size(), u[0].label, u[0].output_count, u[2].label,
+                   u[2].first_pass_accepted));
+    assert_rst_n();
+    dec_ready_percent = 100;
+    stale = detector.orphan(u[2]);
+    board.check_extrinsic_values(u[0]);
+    board.check_extrinsic_values(u[1]);
+
+    // nothing of the abandoned sectors may leave after the release
+    wait_cycles(20);
+    @(posedge clk);
+    #(clk_period * 0.45);
+    rst_n = 1'b1;
+    wait_link_idle();
+    wait_cycles(100);
+    settle_status();
+    expect_register(STATUS_ADDRESS, 0, "STATUS after rst_n in mid-decode");
+    expect_register(SECTORS_ADDRESS, 0, "SECTORS after rst_n in mid-decode");
+    expect_counters(0, -1, 0, stale, 0, "after rst_n in mid-decode");
+
+    v = new_sector(noisy, 3, ", after rst_n in mid-decode");
+    prediction.expect_model(v, "model of 2 iterations");
+    board.launch(v);
+    detector.sector(v);
+    finish_sectors(1, cycle + 2 * SECTOR_CYCLES, "after rst_n in mid-decode", ok);
+    settle_status();
+    expect_counters(0, -1, 0, stale, 0, "after the sector that follows rst_n in mid-decode");
+    expect_register(SECTORS_ADDRESS, 1, "SECTORS after the sector that follows rst_n in mid-decode", 32'h0000_FFFF);
   endtask
 
   // the window is open from the first R0 to the last R0 of iteration K, or to the sector's first final write if
