@@ -45,9 +45,9 @@ module ldpc_decoder (
 
   logic reset_n;
   logic apb_reset_n;
-  logic port_reset_n;
+  logic [1:0] port_reset_n;
 
-  ldpc_reset_sync #(.PORT_COPY(1)) u_reset_sync (
+  ldpc_reset_sync #(.PORT_COPIES(2)) u_reset_sync (
     .clock      (clk),
     .reset_in_n (rst_n),
     .test_mode  (test_mode),
@@ -55,7 +55,7 @@ module ldpc_decoder (
     .port_reset_n(port_reset_n)
   );
 
-  ldpc_reset_sync #(.PORT_COPY(0)) u_apb_reset_sync (
+  ldpc_reset_sync #(.PORT_COPIES(0)) u_apb_reset_sync (
     .clock      (apb_clk),
     .reset_in_n (apb_rst_n),
     .test_mode  (test_mode),
@@ -564,7 +564,7 @@ module ldpc_decoder (
     .test_enable      (scan_en),
     .det_llr_valid    (det_llr_valid),
     .det_llr_ready    (llr_ready),
-    .port_open        (port_reset_n),
+    .port_open        (port_reset_n[0]),
     .det_llr_data     (det_llr_data),
     .det_llr_column   (det_llr_column),
     .det_llr_quarter  (det_llr_quarter),
@@ -598,8 +598,8 @@ module ldpc_decoder (
     .filled           (filled)
   );
 
-  // ready and valid fall as soon as the reset asserts
-  assign det_llr_ready = llr_ready & port_reset_n;
+  // ready and valid fall as soon as the reset asserts, through a copy for the west ports and one for the east
+  assign det_llr_ready = llr_ready & port_reset_n[0];
 
   ldpc_window_port u_window (
     .clock            (clk),
@@ -644,7 +644,7 @@ module ldpc_decoder (
     .det_ext_sector   (det_ext_sector)
   );
 
-  assign det_ext_valid = ext_valid & port_reset_n;
+  assign det_ext_valid = ext_valid & port_reset_n[0];
 
   // decoded output
 
@@ -671,7 +671,7 @@ module ldpc_decoder (
     .sectors       (sectors)
   );
 
-  assign dec_valid = decoded_valid & port_reset_n;
+  assign dec_valid = decoded_valid & port_reset_n[1];
 
   // status words for the register file
   assign status = {filled, drop_sync, drop_gather, drop_refresh, drop_column, sectors, window_open, gathering_tag, sector_tag, gathering, decoding};
@@ -679,6 +679,6 @@ module ldpc_decoder (
   // checks
   // The ports open a cycle after the domain leaves reset, when nothing is yet queued to leave them.
 
-  ports_open_empty: assert property (@(posedge clk) (reset_n && !port_reset_n && !test_mode) |-> !ext_valid && !decoded_valid);
+  ports_open_empty: assert property (@(posedge clk) (reset_n && !(&port_reset_n) && !test_mode) |-> !ext_valid && !decoded_valid);
 
 endmodule

@@ -99,7 +99,7 @@ module ldpc_output_port (
     end
   end
 
-  // reads in flight and the beat queue
+  // reads in flight, the beat queue and the port register
 
   logic        reading;
   logic        arriving;
@@ -108,16 +108,17 @@ module ldpc_output_port (
   logic [1:0]  queued;
   logic [1:0]  queued_next;
   logic [1:0]  in_flight;
+  logic        port_load;
   logic        pop;
   logic [128:0] entry [3];
   logic [128:0] incoming;
   logic [2:0]  write_place;
-  logic [2:0]  read_place [8];
+  logic [2:0]  read_place;
   logic [128:0] head;
+  logic [128:0] beat;
 
   assign in_flight = {1'b0, reading} + {1'b0, arriving};
   assign request = awaiting_seen & ((3'(queued) + 3'(in_flight)) < 3'd3);
-  assign pop = dec_valid & dec_ready;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -142,9 +143,9 @@ module ldpc_output_port (
     incoming[128] = arriving_last;
   end
 
-  // The queue is a ring of three places. An arriving beat is written into the place after the last one written,
-  // and the port reads the place after the last one taken, so dec_ready moves only the read place (one-hot), the
-  // count and the valid flag, and no data register waits for it.
+  // The queue is a ring of three places ahead of a port register that drives dec_data straight. dec_ready only
+  // opens the port register's clock gate and moves the ring's read place and count, and no data select waits
+  // for it.
   for (genvar k = 0; k < 3; k++) begin : g_entry
     logic entry_clock;
     logic [128:0] stored;
@@ -164,6 +165,8 @@ module ldpc_output_port (
     assign entry[k] = stored;
   end
 
+  assign port_load = ~dec_valid | dec_ready;
+  assign pop = port_load & (queued != 2'd0);
   assign queued_next = queued - {1'b0, pop} + {1'b0, arriving};
 
   always_ff @(posedge clock) begin
@@ -171,35 +174,44 @@ module ldpc_output_port (
       queued <= '0;
       dec_valid <= 1'b0;
       write_place <= 3'b001;
-      for (int g = 0; g < 8; g++) begin
-        read_place[g] <= 3'b001;
-      end
+      read_place <= 3'b001;
     end else begin
       queued <= queued_next;
-      dec_valid <= queued_next != 2'd0;
+      if (port_load) begin
+        dec_valid <= queued != 2'd0;
+      end
       if (arriving) begin
         write_place <= {write_place[1:0], write_place[2]};
       end
       if (pop) begin
-        for (int g = 0; g < 8; g++) begin
-          read_place[g] <= {read_place[g][1:0], read_place[g][2]};
-        end
+        read_place <= {read_place[1:0], read_place[2]};
       end
     end
   end
 
-  // the read place has a copy for every 17 bits of the port
   always_comb begin
     head = '0;
-    for (int j = 0; j < 129; j++) begin
-      for (int k = 0; k < 3; k++) begin
-        head[j] = head[j] | (read_place[j / 17][k] & entry[k][j]);
-      end
+    for (int k = 0; k < 3; k++) begin
+      head = head | ({129{read_place[k]}} & entry[k]);
     end
   end
 
-  assign dec_data = head[127:0];
-  assign dec_last = head[128];
+  logic beat_clock;
+
+  ldpc_clock_gate u_beat_gate (
+    .clock      (clock),
+    .enable     (pop),
+    .reset      (~reset_n),
+    .test_enable(test_enable),
+    .gated_clock(beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat <= head;
+  end
+
+  assign dec_data = beat[127:0];
+  assign dec_last = beat[128];
 
   // completed sectors, counted one cycle after the last beat is taken
 
@@ -210,7 +222,7 @@ module ldpc_output_port (
       sectors <= '0;
       last_taken <= 1'b0;
     end else begin
-      last_taken <= pop & dec_last;
+      last_taken <= dec_valid & dec_ready & dec_last;
       if (last_taken) begin
         sectors <= sectors + 16'd1;
       end
@@ -220,8 +232,6 @@ module ldpc_output_port (
   // checks
 
   queue_never_full: assert property (@(posedge clock) disable iff (!reset_n) arriving |-> !(queued == 2'd3 && !pop));
-  valid_follows_count: assert property (@(posedge clock) disable iff (!reset_n) dec_valid == (queued != 2'd0));
-  places_one_hot: assert property (@(posedge clock) disable iff (!reset_n) $onehot(write_place) && $onehot(read_place[0]));
-  read_copies_equal: assert property (@(posedge clock) disable iff (!reset_n) read_place[1] == read_place[0] && read_place[2] == read_place[0] && read_place[3] == read_place[0] && read_place[4] == read_place[0] && read_place[5] == read_place[0] && read_place[6] == read_place[0] && read_place[7] == read_place[0]);
+  places_one_hot: assert property (@(posedge clock) disable iff (!reset_n) $onehot(write_place) && $onehot(read_place));
 
 endmodule

@@ -1,11 +1,11 @@
 module ldpc_reset_sync #(
-  parameter bit PORT_COPY = 1'b0
+  parameter int PORT_COPIES = 0
 ) (
   input  logic clock,
   input  logic reset_in_n,
   input  logic test_mode,
   output logic reset_out_n,
-  output logic port_reset_n
+  output logic [(PORT_COPIES > 0 ? PORT_COPIES : 1)-1:0] port_reset_n
 );
 
   logic first_qn;
@@ -33,21 +33,24 @@ module ldpc_reset_sync #(
 
   assign reset_out_n = test_mode ? reset_in_n : second_qn;
 
-  // port copy
-  // A flop after the second stage drives only the gates that force ports low, so that the assertion
-  // reaches the ports without passing through the reset tree. It releases one cycle after reset_out_n.
-  if (PORT_COPY) begin : g_port
-    logic port_qn;
+  // port copies
+  // Flops after the second stage, one for each edge of ports, drive only the gates that force those ports low, so
+  // that the assertion reaches them without passing through the reset tree. They release one cycle after
+  // reset_out_n.
+  if (PORT_COPIES > 0) begin : g_port
+    for (genvar p = 0; p < PORT_COPIES; p++) begin : g_copy
+      logic port_qn;
 
-    DFFASRHQNx1_ASAP7_75t_R u_port (
-      .QN    (port_qn),
-      .D     (~second_qn),
-      .RESETN(1'b1),
-      .SETN  (reset_in_n),
-      .CLK   (clock)
-    );
+      DFFASRHQNx1_ASAP7_75t_R u_port (
+        .QN    (port_qn),
+        .D     (~second_qn),
+        .RESETN(1'b1),
+        .SETN  (reset_in_n),
+        .CLK   (clock)
+      );
 
-    assign port_reset_n = test_mode ? reset_in_n : port_qn;
+      assign port_reset_n[p] = test_mode ? reset_in_n : port_qn;
+    end
   end else begin : g_no_port
     assign port_reset_n = reset_out_n;
   end

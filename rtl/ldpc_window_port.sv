@@ -371,36 +371,39 @@ module ldpc_window_port (
   end
 
   logic [255:0] work [4];
-  logic [895:0] difference;
-  logic [255:0] computed;
+  logic [223:0] difference [4];
+  logic [255:0] computed [4];
 
-  for (genvar i = 0; i < 32; i++) begin : g_lane
-    logic [7:0] posterior_llr;
-    logic [6:0] change;
-    logic [8:0] sum;
+  // Each quarter has its own 32 lanes, beside its own work and difference places, so no step gathers or moves
+  // a quarter across the band. A step uses the lanes of its quarter.
+  for (genvar k = 0; k < 4; k++) begin : g_quarter
+    for (genvar i = 0; i < 32; i++) begin : g_lane
+      logic [7:0] posterior_llr;
+      logic [6:0] change;
+      logic [8:0] sum;
 
-    // the work and difference buffers shift a quarter towards place 0 at each step, so the step always reads place 0
-    assign posterior_llr = work[0][8*i +: 8];
-    assign change = difference[7*i +: 7];
-    assign sum = {posterior_llr[7], posterior_llr} + {{2{change[6]}}, change};
+      assign posterior_llr = work[k][8*i +: 8];
+      assign change = difference[k][7*i +: 7];
+      assign sum = {posterior_llr[7], posterior_llr} + {{2{change[6]}}, change};
 
-    always_comb begin
-      if (step_zero) begin
-        computed[8*i +: 8] = 8'h00;
-      end else if (!sum[8] && sum[7]) begin
-        computed[8*i +: 8] = 8'h7f;
-      end else if (sum[8] && (sum[7:0] <= 8'h81)) begin
-        computed[8*i +: 8] = 8'h81;
-      end else begin
-        computed[8*i +: 8] = sum[7:0];
+      always_comb begin
+        if (step_zero) begin
+          computed[k][8*i +: 8] = 8'h00;
+        end else if (!sum[8] && sum[7]) begin
+          computed[k][8*i +: 8] = 8'h7f;
+        end else if (sum[8] && (sum[7:0] <= 8'h81)) begin
+          computed[k][8*i +: 8] = 8'h81;
+        end else begin
+          computed[k][8*i +: 8] = sum[7:0];
+        end
       end
     end
   end
 
-  // work buffer: the posterior read, shifted a quarter towards place 0 at every step. A refresh shifts its results
-  // in at place 3, so after its four steps the buffer holds them in quarter order for the commit.
+  // work buffer: the posterior read, then for a refresh the results quarter by quarter
   for (genvar k = 0; k < 4; k++) begin : g_work
     logic work_clock;
+    logic result;
     logic load;
 
     // a copy of the arrival for each quarter keeps the select fan-out short
@@ -412,9 +415,11 @@ module ldpc_window_port (
       end
     end
 
+    assign result = step & step_refresh & (step_quarter == 2'(k));
+
     ldpc_clock_gate u_work_gate (
       .clock      (clock),
-      .enable     (load | step),
+      .enable     (load | result),
       .reset      (~reset_n),
       .test_enable(test_enable),
       .gated_clock(work_clock)
@@ -422,14 +427,8 @@ module ldpc_window_port (
 
     logic [255:0] stored;
 
-    if (k < 3) begin : g_shift
-      always_ff @(posedge work_clock) begin
-        stored <= load ? port_data[256*k +: 256] : work[k+1];
-      end
-    end else begin : g_result
-      always_ff @(posedge work_clock) begin
-        stored <= load ? port_data[256*k +: 256] : computed;
-      end
+    always_ff @(posedge work_clock) begin
+      stored <= load ? port_data[256*k +: 256] : computed[k];
     end
 
     assign work[k] = stored;
@@ -438,7 +437,7 @@ module ldpc_window_port (
 
   // difference buffer
   // The prior read lands in it and is turned into N - P in the next cycle (N is 0 outside a refresh), before the
-  // first step can start, so a step adds one term. It then shifts a quarter towards place 0 at every step.
+  // first step can start, so a step adds one term.
   logic prior_landed;
 
   always_ff @(posedge clock) begin
@@ -453,11 +452,10 @@ module ldpc_window_port (
     logic difference_clock;
     logic [223:0] stored;
     logic [223:0] landed;
-    logic [223:0] shifted;
 
     ldpc_clock_gate u_difference_gate (
       .clock      (clock),
-      .enable     (prior_arriving | prior_landed | step),
+      .enable     (prior_arriving | prior_landed),
       .reset      (~reset_n),
       .test_enable(test_enable),
       .gated_clock(difference_clock)
@@ -472,25 +470,17 @@ module ldpc_window_port (
       assign landed[7*i +: 7] = {new_llr[5], new_llr} - {prior_llr[5], prior_llr};
     end
 
-    if (k < 3) begin : g_shift
-      assign shifted = difference[224*(k+1) +: 224];
-    end else begin : g_last
-      assign shifted = stored;
-    end
-
     always_ff @(posedge difference_clock) begin
       if (prior_arriving) begin
         for (int i = 0; i < 32; i++) begin
           stored[7*i +: 7] <= {1'b0, prior_data[192*k + 6*i +: 6]};
         end
-      end else if (prior_landed) begin
-        stored <= landed;
       end else begin
-        stored <= shifted;
+        stored <= landed;
       end
     end
 
-    assign difference[224*k +: 224] = stored;
+    assign difference[k] = stored;
   end
 
   // extrinsic buffer: quarter 0 goes straight into the beat register at the port, quarters 1 to 3 wait in places of
@@ -522,7 +512,7 @@ module ldpc_window_port (
     logic [255:0] stored;
 
     always_ff @(posedge extrinsic_clock) begin
-      stored <= computed;
+      stored <= computed[k];
     end
 
     assign extrinsic[k] = stored;
@@ -547,7 +537,7 @@ module ldpc_window_port (
       end
       default: begin
         next_valid = 1'b0;
-        next_data = computed;
+        next_data = computed[0];
       end
     endcase
   end
