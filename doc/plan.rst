@@ -490,6 +490,10 @@ throws the held column away, and the walk reads that column again after the refr
 includes every refresh committed before its read and never falls between the two writes of a refresh (DR-16).
 The close and a sector start also throw the held column away, while beats already in the buffer still leave.
 
+Each quarter has its own 32 lanes of the port's arithmetic beside its own part of the buffers, so that no step
+gathers a quarter from across the band. The prior read is turned into N - P (N is 0 for an extrinsic) in the
+cycle after it lands, before the first step can start, so a step adds one term to the posterior and saturates.
+
 Each extrinsic beat carries on ``det_ext_sector`` the tag of the sector whose column was read. The tag is latched
 with the read and travels with the beats, so beats held across a sector start keep the earlier sector's tag
 (OM-3). The port-level rules are in the *Kayagum-LDPC interface*.

@@ -144,8 +144,7 @@ module ldpc_output_port (
   end
 
   // The queue is a ring of three places ahead of a port register that drives dec_data straight. dec_ready only
-  // opens the port register's clock gate and moves the ring's read place and count, and no data select waits
-  // for it.
+  // enables the port register and moves the ring's read place and count.
   for (genvar k = 0; k < 3; k++) begin : g_entry
     logic entry_clock;
     logic [128:0] stored;
@@ -167,7 +166,13 @@ module ldpc_output_port (
 
   assign port_load = ~dec_valid | dec_ready;
   assign pop = port_load & (queued != 2'd0);
-  assign queued_next = queued - {1'b0, pop} + {1'b0, arriving};
+  // both counts are formed ahead of dec_ready, which then only picks one
+  logic [1:0] queued_kept;
+  logic [1:0] queued_popped;
+
+  assign queued_kept = queued + {1'b0, arriving};
+  assign queued_popped = queued - 2'd1 + {1'b0, arriving};
+  assign queued_next = pop ? queued_popped : queued_kept;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -196,18 +201,12 @@ module ldpc_output_port (
     end
   end
 
-  logic beat_clock;
-
-  ldpc_clock_gate u_beat_gate (
-    .clock      (clock),
-    .enable     (pop),
-    .reset      (~reset_n),
-    .test_enable(test_enable),
-    .gated_clock(beat_clock)
-  );
-
-  always_ff @(posedge beat_clock) begin
-    beat <= head;
+  // The port register takes an enable rather than a clock gate: a gate's enable is due earlier than its
+  // registers' data, and dec_ready arrived 81 ps late there after the clock tree (run r15).
+  always_ff @(posedge clock) begin
+    if (pop) begin
+      beat <= head;
+    end
   end
 
   assign dec_data = beat[127:0];
