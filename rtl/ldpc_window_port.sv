@@ -164,8 +164,8 @@ module ldpc_window_port (
 
   // a column starts its steps only into an empty extrinsic buffer, so it never waits for det_ext_ready once started.
   // The steps run in the four cycles after the start.
-  assign start_walk = walk_idle & held & prior_loaded & posterior_loaded & (steps_left == 3'd0) & beats_clear;
-  assign start_steps = start_walk | ((state == Own) & job_touched & prior_loaded & posterior_loaded & ~stepped & in_time);
+  assign start_walk = walk_idle & held & prior_loaded & ~prior_landed & posterior_loaded & (steps_left == 3'd0) & beats_clear;
+  assign start_steps = start_walk | ((state == Own) & job_touched & prior_loaded & ~prior_landed & posterior_loaded & ~stepped & in_time);
   assign discard = sector_start | ~window_open | start_refresh;
 
   // a read still on its way when its job commits or aborts belongs to no later job, so it is cancelled too
@@ -436,22 +436,29 @@ module ldpc_window_port (
   end
 
   // difference buffer
-  // The prior read lands in it and is turned into N - P in the next cycle (N is 0 outside a refresh), before the
-  // first step can start, so a step adds one term.
+  // The prior read lands beside the prior and gather data and is turned into N - P in the next cycle (N is 0
+  // outside a refresh). A copy beside each quarter's lanes takes it a cycle later, before the first step can
+  // start, so a step adds one term from a register next to it. The prior store and the gather lie at the other
+  // end of the band from the quarters they feed, and the step across it missed by 50 ps (run r16).
   logic prior_landed;
+  logic prior_converted;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       prior_landed <= 1'b0;
+      prior_converted <= 1'b0;
     end else begin
       prior_landed <= prior_arriving & ~cancel;
+      prior_converted <= prior_landed & ~cancel;
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_difference
     logic difference_clock;
+    logic copy_clock;
     logic [223:0] stored;
     logic [223:0] landed;
+    logic [223:0] copy;
 
     ldpc_clock_gate u_difference_gate (
       .clock      (clock),
@@ -480,7 +487,19 @@ module ldpc_window_port (
       end
     end
 
-    assign difference[k] = stored;
+    ldpc_clock_gate u_copy_gate (
+      .clock      (clock),
+      .enable     (prior_converted),
+      .reset      (~reset_n),
+      .test_enable(test_enable),
+      .gated_clock(copy_clock)
+    );
+
+    always_ff @(posedge copy_clock) begin
+      copy <= stored;
+    end
+
+    assign difference[k] = copy;
   end
 
   // extrinsic buffer: quarter 0 goes straight into the beat register at the port, quarters 1 to 3 wait in places of
@@ -596,7 +615,7 @@ module ldpc_window_port (
 
   owned_column_not_read: assert property (@(posedge clock) disable iff (!reset_n) (state == Own && timer < 5'd30) |-> !(lookahead_valid[0] && lookahead_column[0] == job_column));
   no_overwrite: assert property (@(posedge clock) disable iff (!reset_n) !(first_beat && det_ext_valid) && !(step && !step_refresh && step_quarter != 2'd0 && extrinsic_valid[step_quarter]));
-  difference_before_steps: assert property (@(posedge clock) disable iff (!reset_n) prior_landed |-> !step && !prior_arriving);
+  difference_before_steps: assert property (@(posedge clock) disable iff (!reset_n) (prior_landed || prior_converted) |-> !step && !prior_arriving);
   loads_between_steps: assert property (@(posedge clock) disable iff (!reset_n) !(posterior_arriving && steps_left > 3'd1));
 
 endmodule
