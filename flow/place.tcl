@@ -42,6 +42,34 @@ foreach inst [$block getInsts] {
 }
 set middle [expr {($north_left + $north_right) / 2}]
 
+# output port register beside the dec_* pins
+# dec_ready enables all 129 bits of the port register within its 355 ps budget, which the register
+# missed by 59 ps where the placer had left it between the ring and the pins (run r17). The register
+# and its valid flag keep to a strip along the east edge level with the pins; other cells may share it.
+set dec_bottom [$core yMax]
+set dec_top [$core yMin]
+foreach bterm [$block getBTerms] {
+  if {[string match dec_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set dec_bottom [expr {min($dec_bottom, [$box yMin])}]
+    set dec_top [expr {max($dec_top, [$box yMax])}]
+  }
+}
+set region [odb::dbRegion_create $block output_port]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[$core xMax] - round(30.0 * $dbu)}] [expr {$dec_bottom - round(10.0 * $dbu)}] \
+  [$core xMax] [expr {$dec_top + round(10.0 * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_output\.(beat\[|dec_valid)} [$inst getName]]} {
+    $region addInst $inst
+    incr members
+  }
+}
+if {$members < 130} {
+  error "the output port region holds $members registers, expected 130"
+}
+
 # global placement, then scan chains by location
 global_placement -timing_driven -routability_driven -density 0.55
 source [file join [file dirname [info script]] scan_stitch.tcl]
