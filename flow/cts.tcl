@@ -108,12 +108,13 @@ set tap_x [expr {$sum_x / $registers}]
 set row_margin [expr {round(10.0 * $dbu)}]
 set tap_y [expr {min(max($sum_y / $registers, $ring_top + $row_margin), $band_top - $row_margin)}]
 
-# LVT buffers at the pin, at the band's southwest corner beside the ring and at the tap, so that
-# no stage runs much over 250 um
+# LVT buffers at the pin, at the band's southwest corner beside the ring, below the tap and at the
+# tap. With no buffer below the tap, the stage into it ran 230 um and reached the tap at 142 ps of
+# slew, over the 120 ps limit (run r13).
 set corner_x [expr {$ring_east + round(5.0 * $dbu)}]
 set corner_y [expr {$south_top + round(2.0 * $dbu)}]
 set stops [list [list $pin_x [$core yMin] clk_trunk_0] [list $corner_x $corner_y clk_trunk_1] \
-  [list $tap_x $tap_y clk_tap]]
+  [list $tap_x $corner_y clk_trunk_2] [list $tap_x $tap_y clk_tap]]
 set trunk_master BUFx16f_ASAP7_75t_L
 set net $clock_net
 set trunk_nets {}
