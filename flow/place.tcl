@@ -61,7 +61,7 @@ odb::dbBox_create $region [expr {[$core xMax] - round(30.0 * $dbu)}] [expr {$dec
   [$core xMax] [expr {$dec_top + round(10.0 * $dbu)}]
 set members 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_output\.(beat\[|dec_valid)} [$inst getName]]} {
+  if {[regexp {^u_output\.(beat\\?\[|dec_valid)} [$inst getName]]} {
     $region addInst $inst
     incr members
   }
