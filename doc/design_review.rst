@@ -236,8 +236,9 @@ clock-domain crossing. The first clock tree and the first routed A0 have no run 
      - Clock insertion from the south-west corner comes to about 355 to 373 ps against 380.
      - minor
      - A placed LVT trunk on M6 and M7 under a non-default rule, measured at the first clock tree, with the SLVT
-       share watched.
-     - record of the first clock tree (none yet)
+       share watched. The trunk alone takes about 170 ps and the gates' trees five levels, and the routed tree
+       of A0 reaches 482.5 ps, so the estimate is not met and the miss stays listed.
+     - clock records of A0 (``scripts/check_clock.py``, second pass)
    * - DR-27
      - One register beside the pins cannot serve a bus that spans several macros.
      - minor

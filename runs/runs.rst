@@ -90,3 +90,43 @@ paths, the causes and the fixes.
      - 123
      - 101,541 (clock tree)
      - a0_first_pass.rst
+   * - r8
+     - c33ae18, 127,427 cells
+     - placement
+     - -134.3
+     -
+     - +7.3
+     -
+     - not run
+     - 99,805
+     - a0_second_pass.rst
+   * - r9
+     - 5679000, 128,056 cells
+     - clock tree
+     - +27.0 (tree -12.8)
+     -
+     - +8.0
+     - 
+     - not run
+     - 100,264 (placement)
+     - a0_second_pass.rst
+   * - r12
+     - same
+     - finish, GDS
+     - -10.3 (extracted)
+     - -0.035
+     - +9.0
+     - 36
+     - 35
+     -
+     - a0_second_pass.rst
+   * - r13
+     - same
+     - finish, GDS
+     - -5.1 (extracted), +4.3 after fill
+     - -0.010
+     - +8.7, +0.5 after fill
+     - 263
+     - 0
+     - 101,968
+     - a0_second_pass.rst
