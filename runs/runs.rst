@@ -130,3 +130,33 @@ paths, the causes and the fixes.
      - 0
      - 101,968
      - a0_second_pass.rst
+   * - r14
+     - 82b98fb
+     - finish, GDS
+     - -19.4 after fill
+     -
+     - -1.4 after fill
+     - 12
+     - 0
+     -
+     - a0_second_pass.rst
+   * - r16
+     - f62e297, 131,078 cells
+     - finish, GDS
+     - -50.1 after fill
+     -
+     - -1.6 after fill
+     - 10
+     - 0
+     -
+     - a0_second_pass.rst
+   * - r18
+     - b4eca90
+     - finish, GDS
+     - -39.5 placed, -2.2 after fill
+     -
+     - +3.7 after fill
+     - 365
+     - 0
+     -
+     - a0_second_pass.rst
