@@ -168,11 +168,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design -slew_margin 5
   repair_timing -hold -hold_margin 2 {*}$hold_options
 
-  # Setup repair aims only at A0's own worst slack, so that ends which A0 already missed draw no
-  # new cells, and runs only where the repairs above lost slack.
-  if {[sta::worst_slack -max] < min(0.0, $setup_before)} {
-    repair_timing -setup -setup_margin [expr {min(0.0, $setup_before)}] -skip_pin_swap -skip_buffer_removal \
-      -skip_last_gasp {*}$setup_options
+  # Setup repair aims at zero slack, which closes A0's last misses (one path at -2.2 ps in run r18)
+  # as well as any loss from the repairs above.
+  if {[sta::worst_slack -max] < 0.0} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal -skip_last_gasp {*}$setup_options
   }
 
   # legalize new and resized cells around the others
@@ -242,7 +241,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       incr misses
     }
   }
-  if {!$misses && [sta::worst_slack -max] >= min(0.0, $setup_before)} {
+  if {!$misses && [sta::worst_slack -max] >= 0.0} {
     break
   }
 }
