@@ -1,20 +1,23 @@
 B0 ECO on A0's routed database
 ==============================
 
-``flow/eco_b0.tcl`` ran on the A0 database of the first full pass (``runs/a0_first_pass.rst``) with the B0
-constraints: hold uncertainty 10 ps and max transition 90 ps at both corners. It took three rounds and about
-ten minutes at 8 threads.
+``flow/eco_b0.tcl`` (``make eco_b0``) ran on the A0 database of run r18 (``runs/a0_second_pass.rst``) with
+the B0 constraints: hold uncertainty 10 ps and max transition 90 ps at both corners. Each round repairs slew
+and hold on the global routes, repairs setup to zero slack, legalizes only new and resized cells, and reroutes
+the nets whose pins changed. It took two rounds and about six minutes at 8 threads.
 
 .. code-block:: text
 
-   cells_added 648
-   cells_resized 587
-   cells_moved 14
+   cells_added 196
+   cells_resized 233
+   cells_moved 1
    cells_removed 0
-   cells 229225
-   changed_pct 0.54
-   registers_and_clock_gates 34998 (A0 34998)
-   router_violations 122
+   cells 231330
+   changed_pct 0.19
+   registers_and_clock_gates 36127 (A0 36127)
+   rounds 2
+   nets_rewired 699
+   router_violations 0
 
 .. list-table::
    :header-rows: 1
@@ -23,51 +26,30 @@ ten minutes at 8 threads.
      - A0 layout, B0 constraints
      - B0
    * - slow, setup slack
-     - -219.5 ps
-     - -219.4 ps
+     - -2.2 ps
+     - +5.7 ps
    * - slow, hold slack
-     - +9.9 ps
-     - +9.9 ps
+     - +17.4 ps
+     - +17.4 ps
    * - fast, hold slack
-     - -5.5 ps
-     - +2.2 ps
+     - -1.3 ps
+     - +4.2 ps
    * - slow, data pins over 90 ps
-     - 557
-     - 13
+     - 229
+     - 0
    * - fast, data pins over 90 ps
-     - 92
-     - 12
-   * - slow, clock pins over 90 ps
-     - 13
-     - 14
+     - 10
+     - 0
+   * - clock pins over 90 ps, either corner
+     - 0
+     - 0
 
-The change bar holds with room: 1,249 cells of 229,225 (0.54% against 3%), no register or clock gate added.
-The estimate on A0 (endpoints under 10 ps of hold slack and nets over 90 ps of slew) pointed at a few hundred
-cells, and the ECO took 648 buffers and 587 resizes. Hold now meets the B0 uncertainty at both corners. Setup
-is A0's: the ECO repairs setup only where it made it worse, and A0's misses need the RTL changes of the A0
-record.
-
-Open after the ECO: 13 data pins at the slow corner and 12 at the fast one stay over 90 ps. They are two-pin
-nets that cross a posterior SRAM, most of them on buffers the ECO added, and no buffer can stand over the macro,
-so every round leaves them. The 14 clock pins over 90 ps belong to the frozen clock
-tree and can only be mended in A0's tree. The router left 122 violations, as in A0.
+The change bar holds with room: 430 cells of 231,330 (0.19% against 3%), no register or clock gate added. The
+estimate on A0 (``finish/reports/b0_estimate.txt``: 3 endpoints under 10 ps of hold slack and 139 nets over
+90 ps of slew) pointed at a few hundred cells. A first version of the ECO aimed its setup repair at A0's own
+worst slack and left A0's one miss at -1.7 ps; the ECO now aims at zero, and closes it.
 
 Clock of the routed tree, from the ECO's arrivals (``scripts/check_clock.py``; the tree is A0's): insertion
-424.8 to 510.5 ps at the slow corner (skew 85.6 ps) and 263.4 to 358.0 ps at the fast corner (skew 94.6 ps).
-The SRAM clock pins come earliest. SLVT share 23.7% of cells and hold buffers 2.1% of the cell area
+425.8 to 482.5 ps at the slow corner (skew 56.8 ps) and 261.7 to 306.0 ps at the fast corner (skew 44.3 ps).
+Insertion misses its 380 ps as in A0. SLVT share 16.65% of cells and hold buffers 1.97% of the cell area
 (``scripts/check_cells.py``).
-
-The whole sign-off run of B0 (``signoff/ldpc_decoder_b0.toml``) was not made in this session: A0's whole run
-took the machine first, and one whole run goes at a time. A run of its lock, frozen and goals checks alone gave:
-
-.. code-block:: text
-
-   PASS  lock         1 of 1 items passed, 0 s
-   PASS  frozen       6 of 6 items passed, 1148 s
-   ERROR goals        0 of 2 items passed, 0 s
-           error bench_sector_cycles: this run measured no figure bench_sector_cycles; ...
-           error eco_changed_pct: this run measured no figure placed_cells; ...
-
-Ports, logic, clock tree, pins, pin order and outline are those of A0. The goals need the figures of the
-bench and placement checks, which only a whole run measures; the change share stands at 0.54% by the ECO's
-own count.
