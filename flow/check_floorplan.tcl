@@ -225,8 +225,9 @@ if {"scan" in $groups} {
       fail "[$inst getName] ([[$inst getMaster] getName]) is not a scan flop"
     }
   }
-  if {[llength $plain_flops] > 4} {
-    fail "[llength $plain_flops] flops with asynchronous reset, more than the two synchronizers hold"
+  # two stages in each of the two synchronizers, and the two port copies of the clk reset
+  if {[llength $plain_flops] > 6} {
+    fail "[llength $plain_flops] flops with asynchronous reset, more than the synchronizers and port copies hold"
   }
 
   source $flow_dir/scan_trace.tcl
