@@ -53,3 +53,27 @@ Clock of the routed tree, from the ECO's arrivals (``scripts/check_clock.py``; t
 425.8 to 482.5 ps at the slow corner (skew 56.8 ps) and 261.7 to 306.0 ps at the fast corner (skew 44.3 ps).
 Insertion misses its 380 ps as in A0. SLVT share 16.65% of cells and hold buffers 1.97% of the cell area
 (``scripts/check_cells.py``).
+
+Sign-off of some checks
+-----------------------
+
+B0 has had no whole sign-off run. A run of lock, frozen, placement, routing, parasitics, corners, slack, clocks,
+electrical, sdc, constrained and exceptions (``--only``, its own folder) went beside the whole run of A0. The
+lines it had printed when the session landed:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 550 s
+   PASS  frozen       6 of 6 items passed, 741 s
+   PASS  parasitics   3 of 3 items passed, 5652 s
+   FAIL  slack        43 of 45 items passed, 5660 s
+           fail hold/func/FF: -0.004011 ns (at least 0), u_message.sign_write_data[76]$_DFF_P_/QN to
+           u_message.g_sign_bank[4].u_sram.u_macro/wd_in[76]; 2 of 82021 endpoints miss, by 0.006283 ns in all
+           fail hold/shift/FF: -0.004011 ns (at least 0), ...
+   PASS  corners      11 of 11 items passed, 5665 s
+
+The frozen check holds ports, logic, clock tree, pins, pin order and outline to A0's. Hold misses by 4.0 ps on
+two ends at a sign macro's write data, where the ECO's own reading gave +4.2 ps: the ECO pads hold to 2 ps over
+the 10 ps uncertainty, and sign-off reads the macro's typical-only view with its own derate. A wider hold
+margin on paths into the macros is the fix; it is not made.
