@@ -56,6 +56,7 @@
   "bench": {
     "top": "ldpc_decoder_tb",
     "files": [
+      "sim/AO21x1_ASAP7_75t_R.v",
       "sim/DFFASRHQNx1_ASAP7_75t_R.v",
       "sim/ICGx1_ASAP7_75t_R.v",
       "sim/fakeram7_256x256.v",

@@ -55,14 +55,14 @@ module ldpc_posterior_store (
     end
   end
 
-  // macro inputs, one register set a bank, and the write select once for each macro, whose 256 data pins it
-  // drives. The write data is not registered here: W5 data comes from the crossbar's W5 register and commit data
+  // macro inputs, one register set a bank, and the write select four times for each macro, each copy driving
+  // 64 of its data pins. The write data is not registered here: W5 data comes from the crossbar's W5 register and commit data
   // from the window port's buffer, so each macro only picks one of them.
 
   logic         enable [5];
   logic         write_enable [5];
   logic [5:0]   address [5];
-  logic         write_back_select [5][4];
+  logic [3:0]   write_back_select [5][4];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -81,7 +81,7 @@ module ldpc_posterior_store (
   always_ff @(posedge clock) begin
     for (int b = 0; b < 5; b++) begin
       for (int q = 0; q < 4; q++) begin
-        write_back_select[b][q] <= write_back_hit[b];
+        write_back_select[b][q] <= {4{write_back_hit[b]}};
       end
       if (write_back_hit[b]) begin
         address[b] <= w4_address;
@@ -99,7 +99,10 @@ module ldpc_posterior_store (
     for (genvar q = 0; q < 4; q++) begin : g_quarter
       logic [255:0] write_data;
 
-      assign write_data = write_back_select[b][q] ? w5_data[256*q +: 256] : window_write_data[256*q +: 256];
+      for (genvar k = 0; k < 4; k++) begin : g_select
+        assign write_data[64*k +: 64] = write_back_select[b][q][k] ? w5_data[256*q + 64*k +: 64]
+                                                                   : window_write_data[256*q + 64*k +: 64];
+      end
 
       ldpc_sram_64x256 u_sram (
         .clock       (clock),
@@ -109,6 +112,9 @@ module ldpc_posterior_store (
         .write_data  (write_data),
         .read_data   (read_data[b][q])
       );
+
+      select_copies_equal: assert property (@(posedge clock) disable iff (!reset_n)
+        write_back_select[b][q] == {4{write_back_select[b][0][0]}});
     end
   end
 

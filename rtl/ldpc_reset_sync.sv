@@ -31,7 +31,15 @@ module ldpc_reset_sync #(
     .CLK   (clock)
   );
 
-  assign reset_out_n = test_mode ? reset_in_n : second_qn;
+  // test-mode bypass
+  // In test mode the input reaches the output directly, because a low input also clears second_qn. The gate is a
+  // kit cell kept through synthesis, so that test_mode low blocks the input at this one cell and nowhere else.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .Y (reset_out_n),
+    .A1(test_mode),
+    .A2(reset_in_n),
+    .B (second_qn)
+  );
 
   // port copies
   // Flops after the second stage, one for each edge of ports, drive only the gates that force those ports low, so
@@ -49,7 +57,12 @@ module ldpc_reset_sync #(
         .CLK   (clock)
       );
 
-      assign port_reset_n[p] = test_mode ? reset_in_n : port_qn;
+      AO21x1_ASAP7_75t_R u_port_bypass (
+        .Y (port_reset_n[p]),
+        .A1(test_mode),
+        .A2(reset_in_n),
+        .B (port_qn)
+      );
     end
   end else begin : g_no_port
     assign port_reset_n = reset_out_n;
