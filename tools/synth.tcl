@@ -52,6 +52,15 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The reset synchronizers' test-mode bypasses are instantiated kit cells. Kept whole, test_mode low blocks the
+# reset input at them, where a merged gate can keep a second path from the input.
+set bypasses [get_cells -hierarchical -filter "ref_name == AO21x1_ASAP7_75t_R"]
+if {[llength $bypasses] != 4} {
+    puts stderr "synth: [llength $bypasses] reset bypass cells, expected 4"
+    exit 1
+}
+set_dont_touch $bypasses
+
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # Port budgets count from the registers' mean clock arrival, so the clocks are taken as ideal here
