@@ -60,12 +60,14 @@ LAYOUT_STEPS := $(foreach stage,$(STAGES),$(STEPS_$(stage)))
 
 step_base = $(DESIGN_DIR)/$(1)/$(DESIGN_NAME)
 step_input = $(if $(2),$(call step_base,$(2)).odb,$(NETLIST))
-FLOW_SHARED = $(filter-out $(LAYOUT_STEPS:%=$(FLOW_DIR)/%.tcl) $(FLOW_DIR)/eco_b0.tcl $(FLOW_DIR)/check_%,$(wildcard $(FLOW_DIR)/*))
+FLOW_SHARED = $(filter-out $(LAYOUT_STEPS:%=$(FLOW_DIR)/%.tcl) $(FLOW_DIR)/eco_b0.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/check_%,$(wildcard $(FLOW_DIR)/*))
+# the repair rounds on routed wires, in the route step and the B0 ECO
+STEP_PROCS_route := $(FLOW_DIR)/eco_procs.tcl
 
 # step $(1) after step $(2)
 define layout_step
 $(STAMP_DIR)/$(1): $(call step_input,$(1),$(2)) FORCE
-	$$(call update_stamp,"$$(LAYOUT_VERSION)" "$(FLOW_DIR)" "$(PLATFORM_DIR)" "$(LAYOUT_THREADS)",$(call step_input,$(1),$(2)) $(FLOW_DIR)/$(1).tcl $$(FLOW_SHARED) $$(wildcard tools/hooks/$(1).tcl) $(SDC_FUNC) $(SDC_SHIFT))
+	$$(call update_stamp,"$$(LAYOUT_VERSION)" "$(FLOW_DIR)" "$(PLATFORM_DIR)" "$(LAYOUT_THREADS)",$(call step_input,$(1),$(2)) $(FLOW_DIR)/$(1).tcl $$(FLOW_SHARED) $$(STEP_PROCS_$(1)) $$(wildcard tools/hooks/$(1).tcl) $(SDC_FUNC) $(SDC_SHIFT))
 
 $(call step_base,$(1)).odb: $(STAMP_DIR)/$(1)
 	$$(call run_layout,$(1),$(2))
@@ -91,7 +93,7 @@ B0_FINAL := $(B0_DIR)/final/$(DESIGN_NAME)
 A0_FINAL := $(DESIGN_DIR)/final/$(DESIGN_NAME)
 
 $(STAMP_DIR)/eco_b0: $(call step_base,finish).odb FORCE
-	$(call update_stamp,"$(LAYOUT_VERSION)" "$(LAYOUT_THREADS)",$(A0_FINAL).odb $(A0_FINAL)_slow.spef $(A0_FINAL)_fast.spef $(FLOW_DIR)/eco_b0.tcl $(FLOW_SHARED) $(wildcard tools/hooks/eco_b0.tcl) $(SDC_FUNC) $(SDC_SHIFT))
+	$(call update_stamp,"$(LAYOUT_VERSION)" "$(LAYOUT_THREADS)",$(A0_FINAL).odb $(A0_FINAL)_slow.spef $(A0_FINAL)_fast.spef $(FLOW_DIR)/eco_b0.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_SHARED) $(wildcard tools/hooks/eco_b0.tcl) $(SDC_FUNC) $(SDC_SHIFT))
 
 $(B0_FINAL).odb: $(STAMP_DIR)/eco_b0
 	$(run_eco_b0)

@@ -745,9 +745,11 @@ Clock tree
 the north-east posterior macros, are about 800 um away in Manhattan distance. The clock pin of each macro is at
 the top end of its pin edge (46.6 um up on a ``fakeram7_64x256``, 83.6 um up on the 84 um macros). Insertion
 delay must stay within 380 ps to every sink and skew within 60 ps over all ``clk`` sinks, SRAM clock pins
-included. The tree runs a placed trunk of three LVT buffers on M6 and M7 under a non-default rule (0.16 um, the
-next width of their tables above the least, at twice the spacing), up the first channel of the ring, east along
-the foot of the lane band over the south tier, and up to a tap at the mean place of the registers. The tree below
+included. The tree runs a placed trunk of LVT buffers on M6 and M7 under a non-default rule (0.16 um, the next width
+of their tables above the least, at twice the spacing), up the first channel of the ring, east along the foot of
+the lane band over the south tier, and up to a tap at the mean place of the registers. A buffer stands at the
+pin, at the top of the climb, at the band's south-west corner, below the tap and at the tap, so that no stage runs
+much over 150 um and the trunk's slew stays under the 120 ps limit. The tree below
 the tap is built of SLVT buffers. The SRAM clock pins hang on a branch of their own from the tap and are balanced
 ahead of the register mean inside the skew window, with the advance budgeted at the fast corner where it is
 smallest, so that the SRAMs' 50 ps input hold (typical-only view, an estimate) needs few buffers.

@@ -108,13 +108,15 @@ set tap_x [expr {$sum_x / $registers}]
 set row_margin [expr {round(10.0 * $dbu)}]
 set tap_y [expr {min(max($sum_y / $registers, $ring_top + $row_margin), $band_top - $row_margin)}]
 
-# LVT buffers at the pin, at the band's southwest corner beside the ring, below the tap and at the
-# tap. With no buffer below the tap, the stage into it ran 230 um and reached the tap at 142 ps of
-# slew, over the 120 ps limit (run r13).
+# LVT buffers at the pin, at the top of the climb, at the band's southwest corner beside the ring,
+# below the tap and at the tap. With no buffer below the tap, the stage into it ran 230 um and
+# reached the tap at 142 ps of slew (run r13), and with none at the top of the climb the stage from
+# the pin to the corner ran 248 um and reached 134 ps at sign-off (run r18), both over the 120 ps
+# limit.
 set corner_x [expr {$ring_east + round(5.0 * $dbu)}]
 set corner_y [expr {$south_top + round(2.0 * $dbu)}]
-set stops [list [list $pin_x [$core yMin] clk_trunk_0] [list $corner_x $corner_y clk_trunk_1] \
-  [list $tap_x $corner_y clk_trunk_2] [list $tap_x $tap_y clk_tap]]
+set stops [list [list $pin_x [$core yMin] clk_trunk_0] [list $pin_x $corner_y clk_trunk_1] \
+  [list $corner_x $corner_y clk_trunk_2] [list $tap_x $corner_y clk_trunk_3] [list $tap_x $tap_y clk_tap]]
 set trunk_master BUFx16f_ASAP7_75t_L
 set net $clock_net
 set trunk_nets {}

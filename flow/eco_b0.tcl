@@ -2,6 +2,7 @@ set corners {slow fast}
 source [file join [file dirname [info script]] read_libraries.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # B0 constraints: hold uncertainty 10 ps and max transition 90 ps
 set ::REVISION B0
@@ -28,83 +29,6 @@ foreach corner $corners {
   read_spef -corner $corner $::env(IN)_$corner.spef
 }
 
-# worst setup and hold slack, pins over the slew limit on data and on clock nets, and the worst
-# slew, at each corner
-proc timing_figures {corners} {
-  set block [ord::get_db_block]
-  set figures [dict create]
-  foreach corner $corners {
-    with_output_to_variable slews {report_check_types -max_slew -violators -corner $corner}
-    set data 0
-    set clock 0
-    set worst 0.0
-    foreach {-> pin slew} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $slews] {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        incr clock
-      } else {
-        incr data
-      }
-      set worst [expr {max($worst, $slew)}]
-    }
-    dict set figures $corner [dict create setup_slack_ps [sta::worst_slack -max -corner $corner] \
-      hold_slack_ps [sta::worst_slack -min -corner $corner] data_pins_over_slew $data \
-      clock_pins_over_slew $clock worst_slew_ps $worst]
-  }
-  return $figures
-}
-
-# place and master of every cell but fill and taps
-proc placed_cells {block} {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-      dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-  }
-  return $cells
-}
-
-# registers and clock gates
-proc sequential_count {block} {
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# cells added, resized, moved and removed since a record of placed_cells, and their share of the cells
-proc changes {block start} {
-  set now [placed_cells $block]
-  set added {}
-  set resized {}
-  set moved {}
-  dict for {cell place} $now {
-    if {![dict exists $start $cell]} {
-      lappend added $cell
-      continue
-    }
-    set before [dict get $start $cell]
-    if {[lindex $before 0] ne [lindex $place 0]} {
-      lappend resized $cell
-    }
-    if {[lrange $before 1 end] ne [lrange $place 1 end]} {
-      lappend moved $cell
-    }
-  }
-  set removed {}
-  foreach cell [dict keys $start] {
-    if {![dict exists $now $cell]} {
-      lappend removed $cell
-    }
-  }
-  set share [expr {100.0 * ([llength $added] + [llength $resized] + [llength $moved]) / [dict size $now]}]
-  return [dict create added $added resized $resized moved $moved removed $removed cells [dict size $now] share $share]
-}
-
 # The bar counts a resized cell that also moved twice, as sign-off's goal does.
 proc check_changes {changes flops start_flops limit} {
   set counts [lmap key {added resized moved removed} {llength [dict get $changes $key]}]
@@ -118,32 +42,6 @@ proc check_changes {changes flops start_flops limit} {
   }
 }
 
-# signal nets that the router's report names
-proc violation_nets {block report} {
-  set nets [dict create]
-  if {[file exists $report]} {
-    set file [open $report]
-    foreach {-> net_name} [regexp -all -inline {net:(\S+)} [read $file]] {
-      set net [$block findNet [string map {\\ {}} $net_name]]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-    close $file
-  }
-  return $nets
-}
-
-proc router_violations {report} {
-  set count 0
-  if {[file exists $report]} {
-    set file [open $report]
-    set count [regexp -all {violation type} [read $file]]
-    close $file
-  }
-  return $count
-}
-
 set start [placed_cells $block]
 set start_flops [sequential_count $block]
 set before [timing_figures $corners]
@@ -152,6 +50,19 @@ set tns_before [sta::total_negative_slack -max]
 dict for {corner figures} $before {
   puts "A0 at the B0 limits, $corner: $figures"
 }
+
+# hold margin into the SRAMs
+# Sign-off read hold into the SRAMs up to 8.5 ps below this step's reading on B0 of run r18
+# (u_message.sign_write_data[76] into sign macro 4, +4.5 ps here and -4.0 ps there), so the repair
+# holds the ends at the SRAMs 10 ps above the B0 limit. The margin is taken off for the final reading.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [timer_pin [$inst findITerm clk]]
+  }
+}
+set_clock_uncertainty -hold [expr {$hold_uncertainty + 10}] $macro_clock_pins
+puts "hold at the SRAMs with the margin: [format %.1f [sta::worst_slack -min]] ps worst over all ends"
 
 # Rounds of repair and routing, the first on A0's parasitics and each later one on those of the
 # round before, because detours in the congested top of the lane band gave some new buffers
@@ -272,7 +183,8 @@ exec klayout -zz -r [file join [file dirname [info script]] merge_gds.py] \
   -rd gds=[join $layouts] -rd top=$name -rd empty=fakeram.* -rd out=$final/$name.gds \
   >@ stdout 2>@ stderr
 
-# parasitics and timing by corner, with the fill in place
+# parasitics and timing by corner, with the fill in place, at the B0 limit
+unset_clock_uncertainty -hold $macro_clock_pins
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$extract_options
 foreach corner $corners {
   write_spef $final/${name}_$corner.spef

@@ -2,6 +2,7 @@ set corners {slow fast}
 source [file join [file dirname [info script]] read_libraries.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -13,6 +14,8 @@ set reports $::env(REPORTS_DIR)
 set period 714.0
 
 set extract_options {}
+set repair_setup_options {}
+set repair_hold_options {}
 if {[info exists ::env(TOOL_HOOKS)]} {
   source $::env(TOOL_HOOKS)/route.tcl
 }
@@ -128,12 +131,96 @@ if {[file exists $reports/drc.rpt]} {
 }
 puts "detailed route: $violations violations"
 
+# repair on the routed wires
+# Routed and extracted, run r19 had 18 pins over the slew limit (up to 176 ps, on detours around
+# the crowded top of the band), setup at -5.5 ps on det_llr_data into the gather, and a RECTONLY
+# fault on a jog of the trunk, none of which the global routes showed. Each round repairs on the
+# extracted wires with every unchanged cell locked, and routes the changed and faulty nets again.
+# A second round runs only for what the first left.
+for {set round 1} {$round <= 2} {incr round} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$extract_options
+  foreach corner $corners {
+    write_spef $reports/route_$corner.spef
+    read_spef -corner $corner $reports/route_$corner.spef
+    file delete $reports/route_$corner.spef
+  }
+  set figures [timing_figures $corners]
+  puts "routed, round $round: $violations router violations, $figures"
+  set misses $violations
+  dict for {corner values} $figures {
+    if {[dict get $values setup_slack_ps] < 0 || [dict get $values hold_slack_ps] < 0 ||
+        [dict get $values data_pins_over_slew] + [dict get $values clock_pins_over_slew] > 0} {
+      incr misses
+    }
+  }
+  if {!$misses} {
+    break
+  }
+
+  set round_start [placed_cells $block]
+  global_route -start_incremental
+  repair_design -slew_margin 17
+  if {[sta::worst_slack -max] < 0.0} {
+    repair_timing -setup -setup_margin 0 {*}$repair_setup_options
+  }
+  repair_timing -hold -hold_margin 5 {*}$repair_hold_options
+
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if {[dict exists $round_start $cell]} {
+      set unchanged [expr {[lindex [dict get $round_start $cell] 0] eq [[$inst getMaster] getName]}]
+    } else {
+      set unchanged [expr {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}}]
+    }
+    if {$unchanged} {
+      dict set statuses $cell [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {cell status} $statuses {
+    [$block findInst $cell] setPlacementStatus $status
+  }
+  check_placement
+
+  set round_changes [changes $block $round_start]
+  set round_nets [violation_nets $block $reports/drc.rpt]
+  foreach cell [concat [dict get $round_changes added] [dict get $round_changes resized] [dict get $round_changes moved]] {
+    foreach pin [[$block findInst $cell] getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set round_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {net_name net} $round_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "routed, round %d: %d added, %d resized, %d moved; %d nets routed again" $round \
+    [llength [dict get $round_changes added]] [llength [dict get $round_changes resized]] \
+    [llength [dict get $round_changes moved]] [dict size $round_nets]]
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [router_violations $reports/drc.rpt]
+}
+puts "detailed route after repair: $violations violations"
+
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
 write_verilog $::env(OUT).v
 
 # timing on the extracted wires
+# The extracted parasitics reach timing only once read back, one file a corner; without that this
+# report repeated the global routes' estimate (run r18).
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$extract_options
+foreach corner $corners {
+  write_spef $reports/route_$corner.spef
+  read_spef -corner $corner $reports/route_$corner.spef
+  file delete $reports/route_$corner.spef
+}
 report_design_area
 foreach corner $corners {
   report_checks -corner $corner -path_delay max -group_path_count 30 -format summary > $reports/setup_$corner.rpt
