@@ -42,6 +42,21 @@ proc check_changes {changes flops start_flops limit} {
   }
 }
 
+# pins over the slew limit with test_mode free
+# The constraints hold test_mode, so timing and its slew report pass over the test_mode net, but
+# sign-off judges slew on every net: it read 333 ps on that net's way to a reset bypass at the east
+# edge of A0 r19, where the flow had read no pin over the limit.
+proc test_mode_slews {corners} {
+  unset_case_analysis [get_ports test_mode]
+  set count 0
+  foreach corner $corners {
+    with_output_to_variable slews {report_check_types -max_slew -violators -corner $corner}
+    incr count [llength [regexp -all -line -inline {\(VIOLATED\)} $slews]]
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  return $count
+}
+
 set start [placed_cells $block]
 set start_flops [sequential_count $block]
 set before [timing_figures $corners]
@@ -77,6 +92,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # repair on the global routes
   global_route -start_incremental
   repair_design -slew_margin 5
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 5
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -hold -hold_margin 2 {*}$hold_options
 
   # Setup repair aims at zero slack, which closes A0's last misses (one path at -2.2 ps in run r18)
@@ -144,9 +162,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     read_spef -corner $corner $final/${name}_$corner.spef
   }
   set after [timing_figures $corners]
-  puts "round $round: $violations router violations, $after"
+  set free_slews [test_mode_slews $corners]
+  puts "round $round: $violations router violations, $after, $free_slews pins over the slew limit with test_mode free"
 
-  set misses 0
+  set misses [expr {$free_slews > 0}]
   dict for {corner figures} $after {
     if {[dict get $figures hold_slack_ps] < 0 || [dict get $figures data_pins_over_slew] > 0} {
       incr misses
@@ -200,6 +219,9 @@ foreach corner $corners {
 report_tns
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+unset_case_analysis [get_ports test_mode]
+report_check_types -max_slew -violators > $reports/limits_test_mode_free.rpt
+set_case_analysis 0 [get_ports test_mode]
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
