@@ -82,15 +82,47 @@ puts "hold at the SRAMs with the margin: [format %.1f [sta::worst_slack -min]] p
 # Rounds of repair and routing, the first on A0's parasitics and each later one on those of the
 # round before, because detours in the congested top of the lane band gave some new buffers
 # 100 to 200 ps of slew once routed. A later round also reroutes the nets that the router's
-# report names, which the last round's route may have crowded.
+# report names, which the last round's route may have crowded. With the port buffers, three rounds
+# ended at -8.6 ps on a posterior write-data path that the third round's routes had lengthened.
 remove_fillers
-set rounds 3
+set rounds 5
 set nets [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
   set round_start [placed_cells $block]
 
   # repair on the global routes
   global_route -start_incremental
+
+  # buffers at bare ports
+  # Sign-off wants a buffer or pad at every digital port, and 16 ports of A0 r19 reach logic directly
+  # (apb_paddr, apb_psel, apb_penable, dec_ready, apb_prdata[6]), since its flow adds no port
+  # buffers of its own. Each such port gets one beside its pin, which takes over all it drove or
+  # drives it.
+  if {$round == 1} {
+    set dbu [$block getDbUnitsPerMicron]
+    set port_buffers {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set bare 0
+      foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          set bare 1
+        }
+      }
+      if {$bare} {
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+          -location [list $x $y] -buffer_name port_buffer]
+      }
+    }
+    puts "port buffers: [llength $port_buffers]"
+  }
+
   repair_design -slew_margin 5
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 5
