@@ -1,6 +1,11 @@
 B0 ECO on A0's routed database
 ==============================
 
+The current B0 is the ECO of A0 run r19 (last section). The sections before it record the ECO of run r18.
+
+B0 of A0 run r18
+----------------
+
 ``flow/eco_b0.tcl`` (``make eco_b0``) ran on the A0 database of run r18 (``runs/a0_second_pass.rst``) with
 the B0 constraints: hold uncertainty 10 ps and max transition 90 ps at both corners. Each round repairs slew
 and hold on the global routes, repairs setup to zero slack, legalizes only new and resized cells, and reroutes
@@ -54,8 +59,8 @@ Clock of the routed tree, from the ECO's arrivals (``scripts/check_clock.py``; t
 Insertion misses its 380 ps as in A0. SLVT share 16.65% of cells and hold buffers 1.97% of the cell area
 (``scripts/check_cells.py``).
 
-Sign-off of some checks
------------------------
+Sign-off of some checks on r18
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 B0 has had no whole sign-off run. A run of lock, frozen, placement, routing, parasitics, corners, slack, clocks,
 electrical, sdc, constrained and exceptions (``--only``, its own folder) went beside the whole run of A0. The
@@ -77,3 +82,68 @@ The frozen check holds ports, logic, clock tree, pins, pin order and outline to 
 two ends at a sign macro's write data, where the ECO's own reading gave +4.2 ps: the ECO pads hold to 2 ps over
 the 10 ps uncertainty, and sign-off reads the macro's typical-only view with its own derate. A wider hold
 margin on paths into the macros is the fix; it is not made.
+
+B0 of A0 run r19
+----------------
+
+Three changes to the ECO came first. Its hold repair holds the SRAM inputs 10 ps above the B0 limit, since
+sign-off read hold into a sign macro 8.5 ps below the ECO on r18. It repairs slew a second time with
+``test_mode`` free: the constraints hold ``test_mode`` at 0, so the flow's timing passes over its net and its
+slew report is silent there, but sign-off judges every net. On A0 r19 sign-off read 333 ps (SS) at
+``load_slew214263/A`` on the way from ``test_mode`` to the east reset bypass, where a weak buffer
+(``load_slew204794``, HB1xp67) drives 15 fF; with the case analysis lifted the flow reads the same pins (372 ps,
+and four bypass inputs at 120.6 to 136.5 ps). And its first round puts a BUFx4 beside each of the 16 ports
+whose nets reach logic directly (``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``dec_ready``,
+``apb_prdata[6]``), which sign-off's electrical check of A0 r19 found. With the port buffers, three rounds ended
+at -8.6 ps on a posterior write-data path that the third round's routes had lengthened, so the ECO may now take
+five. The slack of its rounds went -6.7, -1.4, -8.6, -22.4 and +2.2 ps (slow corner), so the rounds do not
+converge steadily, and the last one happened to end clean.
+
+.. code-block:: text
+
+   cells_added 416
+   cells_resized 419
+   cells_moved 3
+   cells_removed 0
+   cells 230478
+   changed_pct 0.36
+   registers_and_clock_gates 36187 (A0 36187)
+   rounds 5
+   nets_rewired 1338
+   router_violations 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, figure
+     - A0 r19, B0 constraints
+     - B0
+   * - slow, setup slack
+     - +2.2 ps
+     - +2.2 ps
+   * - slow, hold slack
+     - +18.6 ps
+     - +18.6 ps
+   * - fast, hold slack
+     - +0.6 ps
+     - +2.3 ps
+   * - slow, data pins over 90 ps
+     - 279
+     - 0
+   * - fast, data pins over 90 ps
+     - 8
+     - 0
+   * - pins over 90 ps with ``test_mode`` free, either corner
+     - not counted
+     - 0
+   * - ports that reach logic with no buffer
+     - 16
+     - 0
+
+The last row comes from a one-off count over the final netlists (every port net whose loads are not all buffers or inverters), not from sign-off and not a committed check. The final netlist holds
+230,432 standard cells (``scripts/check_cells.py``: SLVT 16.67%, hold buffers 1.93% of the cell area). The tree
+is A0's: insertion 427.7 to 473.5 ps at the slow corner (skew 45.8 ps).
+
+Sign-off has not read B0 of r19. Two runs of some of its checks were started beside the whole run of A0 and
+stopped by hand when the machine's memory ran short, to keep the A0 run alive; each had passed lock and
+placement.

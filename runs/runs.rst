@@ -160,3 +160,13 @@ paths, the causes and the fixes.
      - 0
      -
      - a0_second_pass.rst
+   * - r19
+     - 47ab77f, 132,744 cells
+     - finish, GDS, B0
+     - +21.6 placed, +2.2 after fill
+     - 0.000 after fill
+     - +5.6 after fill
+     - 368
+     - 0
+     - 102,980
+     - a0_third_pass.rst

@@ -3,9 +3,9 @@ Second whole sign-off run of A0
 
 Two whole runs of ``signoff/ldpc_decoder.toml`` were made on the second pass. The first read the A0 database of
 run r13 and was stopped after its gate-level simulation, once its crossings check had found a fault in the RTL
-that needed a new database. The second read run r18 (commit b4eca90) with ``-j 8 --record``; its figures are in
-``runs/signoff.csv``. Both ran with no other large job on the machine, except the B0 ECO and a B0 run of some
-checks (``--only``, with its own folder) beside the second.
+that needed a new database. The second read run r18 (commit b4eca90) with ``-j 8 --record``. It did not
+finish, so it wrote no ``runs/signoff.csv``. Both ran with no other large job on the machine, except the B0 ECO
+and a B0 run of some checks (``--only``, with its own folder) beside the second.
 
 Run on r13
 ----------
