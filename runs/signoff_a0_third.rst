@@ -99,7 +99,7 @@ Diagnosis by class
   for memory). Four of its six items pass. The item ``macros`` reads the chip and write enables of the eight
   operand macros as different from the RTL. In the netlist each of those pins is driven by the register of
   the same name (``u_operand.enable[p][q]``, ``write_enable[p][q]``) through hold buffers and an inverter, and
-  eqcheck proves the netlist equal to the RTL (``make equivalence``). These are the only macro pins driven from
+  the equivalence check proves the netlist equal to the RTL (``make equivalence``). These are the only macro pins driven from
   a two-dimensional unpacked array with a synchronous reset; the posterior store's one-dimensional enables and
   the operand store's two-dimensional addresses, which have no reset, pass. That pattern is a lead, not a cause
   found. The item ``registers`` leaves 17 registers undecided (the last entry of the sequencer's column and
