@@ -70,20 +70,10 @@ set_output_delay {*}$clk_edge -min 0 $dec_outputs
 # Registers that the synchronized reset clears take it on a later edge, so their data pins are left
 # to the released path.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
-# The outputs that rst_n forces low must fall within one clk period less their output budget. That
-# budget counts from the mean clock arrival at the port registers, so the bound adds the arrival back.
-# With several corners loaded the slow one's arrival is taken, as it is the larger.
-if {[catch {mean_clock_arrival clk} clk_arrival]} {
-    set clk_arrival [mean_clock_arrival clk slow]
-}
-# Before the tree is built the clocks are ideal and the arrival reads 0, which would hold this
-# asynchronous path to a bound about 400 ps tighter than the built tree gives. Until then it takes
-# 300 ps, below the 380 ps insertion that the tree is allowed and below any tree built so far.
-if {$clk_arrival == 0.0} {
-    set clk_arrival 300.0
-}
-set_max_delay [expr {$clk_period + $clk_arrival}] -ignore_clock_latency -from [get_ports rst_n] \
-    -to [get_ports {det_llr_ready det_ext_valid dec_valid}]
+# The outputs that rst_n forces low (det_llr_ready, det_ext_valid, dec_valid) take it through the
+# asynchronous set of the port copies, since test_mode low closes the bypass. Timing does not follow
+# that arc, so no bound can be set on the way; a set_max_delay to these ports matched no path.
+
 # rst_n is released through the synchronizer, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 
@@ -97,13 +87,9 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # apb_clk: reset
 # apb_rst_n is asserted asynchronously, and one apb_clk period bounds its way to the synchronizer
-# clears, and to apb_pready with the clock arrival added back as for rst_n
+# clears. apb_pready takes it through the synchronizer's asynchronous set, as the clk ports do.
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n] -to [all_registers -async_pins]
-if {[catch {mean_clock_arrival apb_clk} apb_arrival]} {
-    set apb_arrival [mean_clock_arrival apb_clk slow]
-}
-set_max_delay [expr {$apb_period + $apb_arrival}] -ignore_clock_latency -from [get_ports apb_rst_n] \
-    -to [get_ports apb_pready]
+
 # apb_rst_n is released through the synchronizer, so it has no hold requirement
 set_false_path -hold -from [get_ports apb_rst_n]
 
