@@ -123,3 +123,41 @@ show. None is mended in A0, which stays the database of that run.
   netlist, and the flow from it read +3.6 ps setup and +9.7 ps hold after fill, so the removal waits for the
   next layout pass. The way stays unbounded by timing either way; the bench checks only that those ports fall
   before the next clock edge after the reset falls.
+
+Run r20
+-------
+
+The early sign-off run on the placed DEF of r19 fails the exceptions check as the whole run did, and a pending
+row does not change an early run's verdict, so the two bounds are removed from the constraints. Synthesis
+then gave 133,314 cells against 132,744, and the flow from it is run r20, which the landed files build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r19
+     - r20
+   * - Placement (estimated wires)
+     - +21.6
+     - +23.7
+   * - Global route after repair
+     - -15.3, 368 tracks over
+     - +2.2, 253 tracks over
+   * - Routed, before and after the repair rounds
+     - -7.7, then -0.04
+     - -15.8, then +3.6
+   * - After fill (setup / hold)
+     - +2.2 / +5.6
+     - +3.6 / +9.7
+   * - Routed clock, insertion (skew)
+     - 427.7 to 473.6 ps (45.9 ps)
+     - 437.0 to 478.0 ps (41.0 ps; FF 276.3 to 313.0 ps, 36.7 ps)
+   * - Final standard cells, SLVT, hold buffers
+     - 230,016, 16.6%, 1.9%
+     - 232,350, 16.0%, 2.2% of cell area
+
+r20 routes with no router violation and no pin over 120 ps in the flow's reading, and its final netlist is
+proved equal to the RTL (``make equivalence``). It has had no sign-off run. Its flow has the same two gaps
+that the whole run found in r19 (no port buffers, no slew repair on the ``test_mode`` net), so its electrical
+check is expected to fail as r19's did.

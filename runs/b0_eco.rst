@@ -1,7 +1,7 @@
 B0 ECO on A0's routed database
 ==============================
 
-The current B0 is the ECO of A0 run r19 (last section). The sections before it record the ECO of run r18.
+The current B0 is the ECO of A0 run r20 (last section). The sections before it record the ECO of runs r18 and r19.
 
 B0 of A0 run r18
 ----------------
@@ -144,6 +144,20 @@ The last row comes from a one-off count over the final netlists (every port net 
 230,432 standard cells (``scripts/check_cells.py``: SLVT 16.67%, hold buffers 1.93% of the cell area). The tree
 is A0's: insertion 427.7 to 473.5 ps at the slow corner (skew 45.8 ps).
 
-Sign-off has not read B0 of r19. Two runs of some of its checks were started beside the whole run of A0 and
-stopped by hand when the machine's memory ran short, to keep the A0 run alive; each had passed lock and
-placement.
+Sign-off of some checks of B0 on r19: two runs were started beside the whole run of A0 and stopped by hand
+when the machine's memory ran short. A third, after the whole run, passed lock, placement and frozen (6 of 6
+items: ports, logic, clock tree, pins, pin order, outline) and had finished two of its six timing sessions
+when it was stopped, because B0 was by then rebuilt on r20. Read from those sessions' reports: setup +2.5 ps
+(func, SS, ``dec_ready`` to ``u_output.beat[80]``), hold +18.1 ps (func, SS) and +9.4 ps (shift, TT), and three
+clock pins of A0's tree over the 90 ps limit at SS (95.3 ps at ``clkbuf_3_0__f__045719_/A``); the
+``test_mode`` net no longer appears. The fast-corner sessions, where the SRAM hold margin counts, had not run.
+
+B0 of A0 run r20
+----------------
+
+The same ECO on r20 (``runs/a0_third_pass.rst``) took five rounds and changed 0.25% of the cells (265 added,
+310 resized, 12 moved, none removed, of 232,661), no register or clock gate. It buffered 19 bare ports. Its
+own reading after fill: setup +4.9 ps, hold +4.7 ps (FF), no data pin over 90 ps with ``test_mode`` held or
+free, and three clock pins of A0's tree over 90 ps at the slow corner (99.6 ps at
+``clkbuf_leaf_223_clk_tap_net/A``, 92.6 and 90.2 ps), which the ECO may not change; A0 had one. SLVT share
+16.05%, hold buffers 2.18% of the cell area (``scripts/check_cells.py``). Sign-off has not read it.

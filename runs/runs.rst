@@ -170,3 +170,13 @@ paths, the causes and the fixes.
      - 0
      - 102,980
      - a0_third_pass.rst
+   * - r20
+     - constraints without the two reset bounds, 133,314 cells
+     - finish, GDS, B0
+     - +23.7 placed, +3.6 after fill
+     - 0.000 after fill
+     - +9.7 after fill
+     - 253
+     - 0
+     - 103,441
+     - a0_third_pass.rst
