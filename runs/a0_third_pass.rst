@@ -158,6 +158,8 @@ then gave 133,314 cells against 132,744, and the flow from it is run r20, which 
      - 232,350, 16.0%, 2.2% of cell area
 
 r20 routes with no router violation and no pin over 120 ps in the flow's reading, and its final netlist is
-proved equal to the RTL (``make equivalence``). It has had no sign-off run. Its flow has the same two gaps
+proved equal to the RTL (``make equivalence``). An early sign-off run on its placed DEF passes lock,
+placement, sdc, constrained and exceptions (16 exceptions, all matched), ``SIGNOFF PARTIAL``. It has had no
+whole sign-off run. Its flow has the same two gaps
 that the whole run found in r19 (no port buffers, no slew repair on the ``test_mode`` net), so its electrical
 check is expected to fail as r19's did.
