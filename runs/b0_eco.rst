@@ -156,7 +156,8 @@ B0 of A0 run r20
 ----------------
 
 The same ECO on r20 (``runs/a0_third_pass.rst``) took five rounds and changed 0.25% of the cells (265 added,
-310 resized, 12 moved, none removed, of 232,661), no register or clock gate. It buffered 19 bare ports. Its
+310 resized, 12 moved, none removed, of 232,661), no register or clock gate. It buffered 19 bare ports, yet by the same one-off count two ports (``dec_data[0]``, ``dec_data[2]``)
+reach logic again in its final netlist, which no round checked. Its
 own reading after fill: setup +4.9 ps, hold +4.7 ps (FF), no data pin over 90 ps with ``test_mode`` held or
 free, and three clock pins of A0's tree over 90 ps at the slow corner (99.6 ps at
 ``clkbuf_leaf_223_clk_tap_net/A``, 92.6 and 90.2 ps), which the ECO may not change; A0 had one. SLVT share
