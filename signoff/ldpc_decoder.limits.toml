@@ -62,3 +62,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_sector_cycles"
 max = 9216
+
+[[goal]]
+figure = "die_area_um2"
+max = 175200
