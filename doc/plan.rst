@@ -695,10 +695,31 @@ The parts of the arrangement measure, before halos:
      - core height less 2 x 93.6
      - 149.8 at a core height of 336.96
 
-The floorplan script sizes the core for 56% of the netlist it is given at an aspect of 3:2. The south edge sets
-the least core width, 503.3 um, as the ring, both operand stacks, the sign and minima pairs and four gaps of
-14 um. A netlist too small for that width gets a lower core at the same utilization rather than narrower
-channels, and the gaps between the north tier pairs must stay at 14 um or more.
+The outline is fixed at the RTL freeze from the netlist of that synthesis (133,314 cells with the macros, run
+r20). Its standard cells take 23,730 um² at the size of their scan flops and the macros 70,240 um², so 56%
+utilization needs a core of 167,804 um². At 3:2 that is 334.5 um high, which rounds down to 332.64 um (154 rows
+of 2.16 um, a whole number of M4 pitches), and the width follows as 504.58 um, rounded up to the site grid of
+0.432 um. A margin of 4.32 um on each side gives the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Size (um)
+     - Area (um²)
+   * - Core
+     - 504.576 x 332.64
+     - 167,842
+   * - Die
+     - 513.216 x 341.28
+     - 175,150
+
+The specification's goal for the die is at most 175,200 um². The floorplan script takes the core as these
+constants and fails if a netlist fills more than 58% of it, two points over the plan, since the clock tree and
+repair need the rest. The south edge sets the least core width, 503.3 um, as the ring, both operand stacks, the
+sign and minima pairs and four gaps of 14 um, and the gaps between the north tier pairs must stay at 14 um or
+more; the script fails on either.
 
 Across the middle of the band at 149.8 um, the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch) give
 3,120 and 2,340 tracks, 5,460 in all. The two split rotates need 2,048 of them (38%). Plain or folded logarithmic

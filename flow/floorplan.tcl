@@ -41,13 +41,19 @@ foreach inst [$block getInsts] {
 }
 
 # die and core
-# The core height is a multiple of 2.16 um (rows and the M4 pitch), and the die margin of 4.32 um a
+# The outline is fixed at the RTL freeze (derived in the plan, section Floorplan). The core height is a
+# multiple of 2.16 um (rows and the M4 pitch), the width of 0.432 um, and the die margin of 4.32 um a
 # whole number of rows, sites and M4 and M5 pitches, so rows, tracks and macro pins line up.
-set utilization 0.56
-set aspect 1.5
+set core_width 504.576
+set core_height 332.64
 set margin 4.32
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap_down [expr {sqrt($core_area / $aspect)}] 2.16]
+
+# The netlist must fit the outline at the plan's utilization, with two points for the changes after
+# the freeze; more would leave repair and the clock tree too little room.
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > 0.58} {
+  error [format "the netlist fills %.1f%% of the fixed core, over the bar of 58%%" [expr {100 * $utilization}]]
+}
 
 # macro sizes from the LEFs
 proc macro_size {master} {
@@ -65,12 +71,8 @@ set minimum_channel 12.0
 set ring_width [expr {6 * $narrow_width + 3 * $minimum_channel}]
 set south_width [expr {4 * $wide_width + 5 * $narrow_width + $minima_width + 5 * $minimum_channel + 4 * 14.0}]
 set least_width [snap_up [expr {$ring_width + $south_width + 1.0}] 2.16]
-if {$core_area / $core_height < $least_width} {
-  set core_height [snap_down [expr {$core_area / $least_width}] 2.16]
-}
-set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
-if {$core_width / $core_height > 1.6} {
-  error "core of [format "%.1f x %.1f" $core_width $core_height] um is too far from 3:2"
+if {$core_width < $least_width} {
+  error [format "the core of %.2f um is narrower than the south edge's %.2f um" $core_width $least_width]
 }
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
