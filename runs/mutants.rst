@@ -14,11 +14,11 @@ statement named below; in the wider form, survivors 4 and 5 fail all twelve runs
    * - Survivor
      - Finding
    * - ``ldpc_scoreboard.sv:121``, the sector-start clear of ``touched[170]`` inverted
-     - Not reached. A touched flag shows at the ports only through the extrinsic form, and the walk fetches
-       columns in order from column 0. Column 170 is first read by R0 entry 192, and the walk needs a free
-       prior cycle for each column, which the first touches of entries 0 to 91 leave none of. In the probe
-       only column 0 was ever read untouched (62 times over the twelve runs). This is an argument from the
-       generated schedule, not a proof, and it stays a gap of the testbench.
+     - Not reached by the extrinsic walk, which fetches columns in order from column 0. Column 170 is first
+       read by R0 entry 192, and the walk needs a free prior cycle for each column, which the first touches
+       of entries 0 to 91 leave none of. In the probe only column 0 was ever read untouched (62 times over the
+       twelve runs). The flag also chooses the form of a refresh job, and the refresh run now catches the
+       mutant through that form (see below).
    * - ``ldpc_window_port.sv:148``, ``steps_left == 0`` stuck at 1 in ``start_refresh``
      - Equivalent at the ports. The case occurs 10 to 450 times a run. A refresh can then start up to four
        cycles earlier, but its first write into the buffers comes five cycles after its start, after the
@@ -38,3 +38,43 @@ leaves after the release, that STATUS and SECTORS read 0 and that a fresh sector
 the run's reset had come after the decoding sector had been sent, with the pipeline idle. The new phase
 fails on mutants that leave the awaiting or in-flight flags or the sector tag set through a reset, which the
 earlier run passed; it does not kill any of the five survivors.
+
+The refresh run gained a fifth sector for the first survivor. It follows a sector that touched every column.
+Column 170 is sent with the strongest LLRs of the other sign and restored by a refresh that is complete 8
+cycles after the sector's first extrinsic beat, so after the free prior cycle at entry 92. Taken as untouched,
+the column is owned at entry 124 and its prior committed in the next cycle, before its first read at entry 192,
+and the sector must decode to the vectors. Taken as touched, the job waits for its posterior and four steps,
+finds no free prior cycle within its budget (the next is entry 156), aborts at entry 155 and then meets the
+column's look-ahead, so it lands after update 1, which decodes differently. The run fails when the refresh is
+not complete within 16 cycles of the first extrinsic beat, when the column's first read moves out of entries
+156 to 196, or when a later landing decodes like the one before the first read, since the case would then
+not apply.
+
+Each form of the mutant was applied by hand to a copy of the RTL and run with the new bench. A probe in a copy
+of the bench showed the cycles above: with the RTL the job was owned at entry 124 and committed at entry 125,
+with the mutant it was owned at entry 124 as touched, aborted at entry 155 and owned again at entry 247.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - RTL
+     - Refresh run
+     - Other eleven runs
+   * - As committed
+     - pass
+     - pass
+   * - ``touched[170]`` set at a sector start
+     - fail, decoded data matches the refresh after update 1
+     - pass
+   * - ``touched[170]`` kept at a sector start
+     - fail, as above
+     - pass
+   * - No sector-start clear of any column
+     - fail, also on column 0's extrinsic
+     - ``exact`` (zero_2it) and ``extrinsic`` fail on column 0, others not run
+
+With the committed RTL, ``make bench`` passes all twelve runs, and the refresh run now ends at cycle 18,787
+instead of 15,957 (2.6 to 3.8 s in three runs). ``signoff run --only lock,design,bench`` passes in Verilator
+(bench 104 s). The sign-off mutant check was not run again, so whether its draw now counts the survivor as
+caught is not recorded here.

@@ -571,19 +571,22 @@ module ldpc_decoder_tb;
     sector_record b;
     sector_record c;
     sector_record d;
+    sector_record e;
     int restored;
     int changed;
     int storm;
     int second;
+    int early;
     logic [191:0] original[4];
     logic [191:0] wrong[4];
     logic [191:0] fresh[4];
+    logic [191:0] early_original[4];
 
     vectors = load_case(case_name == "" ? "zero_2it" : case_name);
     if (vectors == null)
       return;
     second = 1 % vectors.sectors;
-    watchdog_cycles = 4 * longint'(vectors.iterations + 1) * ITERATION_CYCLES + 10000;
+    watchdog_cycles = 5 * longint'(vectors.iterations + 1) * ITERATION_CYCLES + 12000;
     reset_both();
     write_config(vectors.iterations, vectors.window, vectors.offset);
     for (int k = 0; k < vectors.sectors; k++)
@@ -619,6 +622,28 @@ module ldpc_decoder_tb;
     board.launch(d);
     detector.sector(d, 0, 0, 2);
 
+    // column 170 after a sector that touched it, refreshed between the free prior cycles at entries 92 and 124.
+    // Untouched, it commits at entries 124 to 130, before its first read at entry 192. Taken as touched, it waits
+    // for its posterior and steps, misses its budget before the free entry 156 and then meets its look-ahead, so it
+    // lands after that read.
+    early = 170;
+    if (code_ready && (column_first_entry[early] < 156 || column_first_entry[early] > 196))
+      fail($sformatf("column %0d is first read at entry %0d, outside entries 156 to 196 (clear of the look-ahead at entry 124, in it at entry 165), so the case does not apply",
+                     early, column_first_entry[early]));
+    e = new_sector(vectors, 0, $sformatf(", column %0d restored after a sector that touched it", early));
+    column_beats(e, early, early_original);
+    column_maker::opposite(early_original, wrong);
+    for (int q = 0; q < 4; q++)
+      e.beats[4*early + q] = wrong[q];
+    prediction.expect_vectors(e, vectors, 0);
+    prediction.expect_refresh_options(e, early, early_original);
+    for (int i = 2; i < e.options.size(); i++)
+      if (same_decision(e.options[i], e.options[0]))
+        fail($sformatf("%s: %s decodes as the refresh before the first touch, so the case cannot tell them apart",
+                       e.label, e.options[i].label));
+    board.launch(e);
+    detector.sector(e, 0, 0, 3);
+
     fork
       begin
         wait_extrinsic(a);
@@ -638,12 +663,23 @@ module ldpc_decoder_tb;
         wait_extrinsic(c, 50, 0);
         detector.changed_refresh(c, changed, fresh);
       end
+      begin
+        wait_extrinsic(e);
+        detector.changed_refresh(e, early, early_original);
+      end
     join_none
 
-    wait_sectors(4);
+    wait_sectors(5);
     if (!b.option_alive[0])
       fail($sformatf("%s: the refresh before the first touch did not act as a new prior", b.label));
-    check_clean_counters(4, "after the refreshes");
+    if (!detector.refresh_complete.exists(early) || detector.refresh_complete[early] < e.first_extrinsic_cycle
+        || detector.refresh_complete[early] > e.first_extrinsic_cycle + 16)
+      fail($sformatf("%s: the refresh was not complete within 16 cycles of the first extrinsic beat, so the case does not apply",
+                     e.label));
+    else if (!e.option_alive[0])
+      fail($sformatf("%s: the refresh complete %0d cycles after the first extrinsic beat landed after the column's first read (%s)",
+                     e.label, detector.refresh_complete[early] - e.first_extrinsic_cycle, matched_options(e)));
+    check_clean_counters(5, "after the refreshes");
     report_refresh_drops();
   endtask
 
