@@ -87,3 +87,39 @@ define run_eco_b0
 	    -metrics $(B0_DIR)/eco_b0/eco_b0.metrics.json $(FLOW_DIR)/eco_b0.tcl
 	for suffix in odb def v gds; do test -s $(B0_FINAL).$$suffix; done
 endef
+
+# scan shift of netlist $(1) along the chains of report $(2), with the kit's cell models in $(3) and the
+# macro models $(4), in folder $(5)
+# The kit has RVT models only, so the LVT and SLVT copies are made in the run folder.
+SIM_TIMEOUT_S := 900
+
+define run_scan_shift
+	rm -rf $(5)
+	mkdir -p $(5)
+	test -s $(1) || { echo "FAIL $(1) is missing"; exit 1; }
+	python3 scripts/kit_cell_models.py $(3) $(5)/cells
+	python3 scripts/scan_chain_params.py $(2) -o $(5)/scan_chains.svh
+	start=$$(date +%s)
+	status=0
+	timeout $(SIM_TIMEOUT_S) poppy sim -nospecify --threads $(TOOL_THREADS) --seed 1 --top scan_shift_tb \
+	    +incdir+$(5) -f $(5)/cells/cells.f $(4) $(1) tb/scan_shift_tb.sv > $(5)/scan_shift.log 2>&1 || status=$$?
+	echo "scan_shift $$(( $$(date +%s) - start )) s, exit $$status" | tee $(5)/wall_time.txt
+	cat $(5)/scan_shift.log
+	test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(5)/scan_shift.log
+endef
+
+# four-state reset of netlist $(1) from X, with the kit's cell models in $(2) and the macro models $(3),
+# in folder $(4)
+define run_reset_x
+	rm -rf $(4)
+	mkdir -p $(4)
+	test -s $(1) || { echo "FAIL $(1) is missing"; exit 1; }
+	python3 scripts/kit_cell_models.py $(2) $(4)/cells
+	start=$$(date +%s)
+	status=0
+	timeout $(SIM_TIMEOUT_S) poppy sim -nospecify --threads $(TOOL_THREADS) --seed 1 --top reset_x_tb \
+	    -f $(4)/cells/cells.f $(3) $(1) tb/reset_x_tb.sv > $(4)/reset_x.log 2>&1 || status=$$?
+	echo "reset_x $$(( $$(date +%s) - start )) s, exit $$status" | tee $(4)/wall_time.txt
+	cat $(4)/reset_x.log
+	test $$status -eq 0 && grep -q "^RESET X PASS" $(4)/reset_x.log
+endef
