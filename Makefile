@@ -18,7 +18,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .ONESHELL:
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route finish eco_b0 signoff equivalence early bench model check_floorplan check_timing ci
+.PHONY: FORCE synth floorplan place cts route finish eco_b0 signoff equivalence early bench model check_floorplan check_timing ci \
+    scan_shift scan_shift_b0 reset_x reset_x_b0
 
 include tools/tools.mk
 
@@ -160,6 +161,24 @@ early: $(PLACED).def
 
 bench:
 	$(run_bench)
+
+# scan shift through every chain and four-state reset of the final netlists
+# B0 is an ECO on A0's database and keeps its chains, so both take the stitch report of placement.
+SCAN_REPORT := $(DESIGN_DIR)/place/reports/scan_chains.tsv
+SIM_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SIM_MACRO_MODELS := $(MACROS:%=sim/%.v)
+
+scan_shift:
+	$(call run_scan_shift,$(A0_FINAL).v,$(SCAN_REPORT),$(SIM_CELL_MODELS),$(SIM_MACRO_MODELS),$(DESIGN_DIR)/scan_shift)
+
+scan_shift_b0:
+	$(call run_scan_shift,$(B0_FINAL).v,$(SCAN_REPORT),$(SIM_CELL_MODELS),$(SIM_MACRO_MODELS),$(B0_DIR)/scan_shift)
+
+reset_x:
+	$(call run_reset_x,$(A0_FINAL).v,$(SIM_CELL_MODELS),$(SIM_MACRO_MODELS),$(DESIGN_DIR)/reset_x)
+
+reset_x_b0:
+	$(call run_reset_x,$(B0_FINAL).v,$(SIM_CELL_MODELS),$(SIM_MACRO_MODELS),$(B0_DIR)/reset_x)
 
 model:
 	model/murphi/run.sh
