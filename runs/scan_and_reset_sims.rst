@@ -89,7 +89,7 @@ rising edge and rises between edges. The checked outputs and the points of the c
      - after 8 cycles in the domain's reset and at each of the 10 cycles after its release
 
 The run also requires ``det_llr_ready`` to rise within 64 cycles of each ``rst_n`` release, so that a domain
-held in reset cannot pass. It counted 507 detector beats and 47 register transfers, 9 of them with
+held in reset cannot pass. It counted 507 detector beats and 48 register transfers, 9 of them with
 ``apb_pslverr``.
 
 A0 and B0 give the same result. Of the 1,525 checks, none finds the handshake or APB outputs unknown, but 12
@@ -99,7 +99,7 @@ A0 and B0 give the same result. Of the 1,525 checks, none finds the handshake or
 
    40000 ps: scan_out[0] unknown in rst_n from X
    ...
-   traffic: 507 detector beats, 47 register transfers (9 with apb_pslverr)
+   traffic: 507 detector beats, 48 register transfers (9 with apb_pslverr)
    scan_out[0]: 33 findings
    ...
    RESET X FAIL: 396 findings in 1525 checks
@@ -181,7 +181,8 @@ failed, where the unchanged netlist passes (scan shift) or fails only on the 12 
 Wall times
 ----------
 
-Measured around each make target on this machine at 4 threads, including the model copies:
+Measured around each make target at 4 threads, including the model copies, in three runs each on this
+machine while other jobs ran (load 4 to 12):
 
 .. list-table::
    :header-rows: 1
@@ -192,19 +193,19 @@ Measured around each make target on this machine at 4 threads, including the mod
      - Peak memory
      - Result
    * - ``scan_shift``
-     - 3.4 s
+     - 3.4 to 7.6 s
      - 0.7 GB
      - pass
    * - ``scan_shift_b0``
-     - 4.9 s
+     - 4.9 to 6.3 s
      - 1.3 GB
      - pass
    * - ``reset_x``
-     - 3.1 s
-     - 0.9 GB
+     - 3.1 to 4.5 s
+     - 0.8 GB
      - fail (12 ``scan_out`` bits)
    * - ``reset_x_b0``
-     - 3.7 s
+     - 3.7 to 6.7 s
      - 1.4 GB
      - fail (12 ``scan_out`` bits)
 

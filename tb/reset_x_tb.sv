@@ -173,11 +173,17 @@ module reset_x_tb;
     apb_pwdata = value;
     @(negedge apb_clk);
     apb_penable = 1'b1;
+    // pready holds from here to the next rising edge, which ends the transfer when it is 1
     for (int waits = 0; waits < 100; waits++) begin
+      automatic bit completes;
+      automatic bit error;
+      #1;
+      completes = apb_pready === 1'b1;
+      error = apb_pslverr === 1'b1;
       @(negedge apb_clk);
-      if (apb_pready === 1'b1) begin
+      if (completes) begin
         apb_transfers++;
-        apb_errors += apb_pslverr === 1'b1;
+        apb_errors += error;
         break;
       end
     end
