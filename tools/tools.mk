@@ -78,7 +78,7 @@ endef
 
 # B0 ECO step on A0's final database
 define run_eco_b0
-	rm -rf $(B0_DIR)
+	rm -rf $(B0_DIR)/eco_b0 $(B0_DIR)/final
 	mkdir -p $(B0_DIR)/final $(B0_DIR)/eco_b0/reports
 	env DESIGN_NAME=$(DESIGN_NAME) DESIGN_DIR=$(B0_DIR) IN=$(A0_FINAL) OUT=$(B0_FINAL) \
 	    REPORTS_DIR=$(B0_DIR)/eco_b0/reports SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
