@@ -18,8 +18,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .ONESHELL:
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route finish eco_b0 signoff equivalence early bench model check_floorplan check_timing ci \
-    scan_shift scan_shift_b0 reset_x reset_x_b0
+.PHONY: FORCE synth floorplan place cts route finish eco_b0 signoff signoff_a0 signoff_b0 equivalence early bench model \
+    check_floorplan check_timing ci scan_shift scan_shift_b0 reset_x reset_x_b0
 
 include tools/tools.mk
 
@@ -104,16 +104,59 @@ eco_b0: $(B0_FINAL).odb
 # sign-off of both revisions, one whole run at a time, with the own checks of the targets that the
 # sign-off command does not measure
 SIGNOFF_B0 := signoff/$(DESIGN_NAME)_b0.toml
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
+SIGNOFF_VERSION = $(shell signoff --version)
 KIT_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 signoff: $(call step_base,finish).odb $(B0_FINAL).odb
 	status=0
-	signoff run $(SIGNOFF_CONFIG) || status=1
+	$(MAKE) --no-print-directory signoff_a0 || status=1
 	python3 scripts/check_clock.py $(DESIGN_DIR)/finish/reports/clock_arrivals.tsv || status=1
 	python3 scripts/check_cells.py $(A0_FINAL).v $(KIT_LEFS) || status=1
-	signoff run $(SIGNOFF_B0) || status=1
+	$(MAKE) --no-print-directory signoff_b0 || status=1
 	python3 scripts/check_clock.py $(B0_DIR)/eco_b0/reports/clock_arrivals.tsv || status=1
 	python3 scripts/check_cells.py $(B0_FINAL).v $(KIT_LEFS) || status=1
+	exit $$status
+
+# one revision's whole run, into its own build folder
+# The stamp holds the sha256 of every input: the configuration and all that it includes or names, design.json
+# and all that it names, the lock's verdict and the signoff version. A run whose verdict is SIGNOFF PASS
+# copies it to signoff.pass, and while the two agree the revision is not run again. Each run adds its wall
+# time and the peak resident size of its largest process to signoff_runs.tsv.
+SIGNOFF_CONFIG_a0 := $(SIGNOFF_CONFIG)
+SIGNOFF_CONFIG_b0 := $(SIGNOFF_B0)
+SIGNOFF_DIR_a0 := $(DESIGN_DIR)
+SIGNOFF_DIR_b0 := $(B0_DIR)
+
+signoff_a0 signoff_b0: signoff_%: FORCE
+	@folder=$(SIGNOFF_DIR_$*)
+	stamp=$$folder/stamps/signoff
+	mkdir -p $$folder/stamps
+	python3 scripts/signoff_inputs.py $(SIGNOFF_CONFIG_$*) > $$stamp.files
+	{ printf '%s\n' "$(SIGNOFF_VERSION)" "$(SIGNOFF_ARGS)"; signoff lock || true; xargs -a $$stamp.files -d '\n' sha256sum; } > $$stamp
+	rm $$stamp.files
+	if cmp -s $$stamp $$stamp.pass; then
+	    echo "$@: the last whole run passed on these inputs ($$stamp.pass), so it is not run again"
+	    exit 0
+	fi
+	rm -f $$stamp.pass
+	command="signoff run $(SIGNOFF_CONFIG_$*) -j $(SIGNOFF_CORES) --out $$folder/signoff $(SIGNOFF_ARGS)"
+	echo "$$command"
+	rm -f $$folder/signoff/report.json
+	start=$$(date -u +%FT%TZ)
+	begin=$$(date +%s)
+	status=0
+	/usr/bin/time -v -o $$folder/signoff.time $$command || status=$$?
+	wall=$$(( $$(date +%s) - begin ))
+	peak=$$(awk '/Maximum resident set size/ { printf "%.1f", $$NF / 1048576 }' $$folder/signoff.time)
+	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$folder/signoff/report.json 2> /dev/null || echo none)
+	test -s $$folder/signoff_runs.tsv || printf 'start\twall_s\tpeak_gb\texit\tverdict\tcommand\n' > $$folder/signoff_runs.tsv
+	printf '%s\t%s\t%s\t%s\t%s\t%s\n' $$start $$wall "$$peak" $$status $$verdict "$$command" >> $$folder/signoff_runs.tsv
+	echo "$@: $$verdict, exit $$status, $$wall s, largest process $$peak GB"
+	if [ $$status -eq 0 ] && [ "$$verdict" = PASS ]; then
+	    cp $$stamp $$stamp.pass
+	fi
 	exit $$status
 
 # checks
