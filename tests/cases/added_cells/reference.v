@@ -1,0 +1,12 @@
+module top (clk, d, q);
+ input clk;
+ input d;
+ output q;
+
+ wire n1;
+ wire n2;
+
+ DFFHQNx1_ASAP7_75t_R \u_first.stored$_DFF_P_  (.CLK(clk), .D(d), .QN(n1));
+ INVx1_ASAP7_75t_R _000001_ (.A(n1), .Y(n2));
+ DFFHQNx1_ASAP7_75t_R \u_second.stored$_DFF_P_  (.CLK(clk), .D(n2), .QN(q));
+endmodule
