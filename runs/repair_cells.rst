@@ -4,7 +4,8 @@ Cells added by placement and repair in run r20
 Synthesis of run r20 gave 133,314 cells (46 of them SRAM macros). The finished layout holds 232,350 cells
 besides the 46 macros, 21,718 taps and end caps and 1,858,279 fillers. By the LEF sizes of the kit's R, L and
 SL cells, standard-cell area went from 21,106 um2 to 32,567 um2 (+54.3 %). Every figure below was read from
-run r20's netlists, DEF and step logs by ``scripts/count_added_cells.py``. The 41 % growth that was quoted
+run r20's netlists, routed DEF and step logs. The counts, areas and lengths come from
+``scripts/count_added_cells.py``, and the log lines are quoted as the logs give them. The 41 % growth that was quoted
 for this run is not reproduced from these files; the nearest figure is GPL-1002 in the place log (placed
 cell area 29,827 um2 at the end of global placement, 41 % over synthesis).
 
