@@ -123,3 +123,11 @@ define run_reset_x
 	cat $(4)/reset_x.log
 	test $$status -eq 0 && grep -q "^RESET X PASS" $(4)/reset_x.log
 endef
+
+# report script $(1) on database $(2), reports into $(3), with the extra environment $(4)
+define run_report
+	mkdir -p $(3)
+	env DESIGN_NAME=$(DESIGN_NAME) DESIGN_DIR=$(DESIGN_DIR) IN=$(2) REPORTS_DIR=$(3) \
+	    SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+	    laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(3)/$(basename $(notdir $(1))).log $(1)
+endef

@@ -11,3 +11,11 @@ lappend tree_options -clone_clock_gates
 proc hold_trunk_layers {nets} {
   set_net_routing -layers M6-M7 $nets
 }
+
+# Port buffers stay, as in placement.
+set_opt_config -keep_port_buffers 1
+
+# Leaves aim at 65 ps of slew at the registers at the slow corner, about 45 ps at the typical one
+# (sign-off's limit there is 60 ps). By default they aimed at 37.8 ps, which took eight or nine levels
+# from the tap to an ungated register (run r20).
+lappend tree_options -max_slew 65

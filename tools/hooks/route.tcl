@@ -6,3 +6,6 @@ lappend extract_options -allow_connection_faults
 # stand, so that few nets need routing again.
 lappend repair_hold_options -hold_missed_only -skip_cell_moves
 lappend repair_setup_options -skip_cell_moves -skip_remap -skip_placing_again
+
+# Port buffers stay, as in placement.
+set_opt_config -keep_port_buffers 1
