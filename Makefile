@@ -19,7 +19,7 @@ SHELL := /bin/bash
 .ONESHELL:
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan place cts route finish eco_b0 signoff signoff_a0 signoff_b0 equivalence early bench model \
-    check_floorplan check_timing ci scan_shift scan_shift_b0 reset_x reset_x_b0
+    check_floorplan check_timing ci scan_shift scan_shift_b0 reset_x reset_x_b0 clock_segments
 
 include tools/tools.mk
 
@@ -61,7 +61,7 @@ LAYOUT_STEPS := $(foreach stage,$(STAGES),$(STEPS_$(stage)))
 
 step_base = $(DESIGN_DIR)/$(1)/$(DESIGN_NAME)
 step_input = $(if $(2),$(call step_base,$(2)).odb,$(NETLIST))
-FLOW_SHARED = $(filter-out $(LAYOUT_STEPS:%=$(FLOW_DIR)/%.tcl) $(FLOW_DIR)/eco_b0.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/check_%,$(wildcard $(FLOW_DIR)/*))
+FLOW_SHARED = $(filter-out $(LAYOUT_STEPS:%=$(FLOW_DIR)/%.tcl) $(FLOW_DIR)/eco_b0.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/check_% $(FLOW_DIR)/clock_segments.tcl,$(wildcard $(FLOW_DIR)/*))
 # the repair rounds on routed wires, in the route step and the B0 ECO
 STEP_PROCS_route := $(FLOW_DIR)/eco_procs.tcl
 
@@ -159,6 +159,13 @@ signoff_a0 signoff_b0: signoff_%: FORCE
 	fi
 	exit $$status
 
+# clock insertion by segment, on the tree's estimates (SEGMENT_STEP=cts) or the final extraction
+SEGMENT_STEP ?= finish
+SEGMENT_REPORTS = $(DESIGN_DIR)/$(SEGMENT_STEP)/reports
+clock_segments: $(call step_base,$(SEGMENT_STEP)).odb
+	$(call run_report,$(FLOW_DIR)/clock_segments.tcl,$(call step_base,$(SEGMENT_STEP)),$(SEGMENT_REPORTS),$(if $(filter finish,$(SEGMENT_STEP)),SPEF_BASE=$(A0_FINAL)))
+	python3 scripts/clock_segments.py $(SEGMENT_REPORTS)/clock_segments.tsv $(SEGMENT_REPORTS)/clock_slews.tsv
+
 # checks
 # Negative slack or unconstrained endpoints after the last step, and router violations, fail unless
 # signoff/pending lists the key flow_STEP_setup, flow_STEP_hold, flow_STEP_unconstrained or
@@ -167,7 +174,7 @@ check_timing: $(call step_base,$(LAST_STEP)).odb
 	@report=$(DESIGN_DIR)/$(LAST_STEP)/reports/timing.txt
 	test -s $$report || { echo "$$report is missing"; exit 1; }
 	status=0
-	for item in setup_slack_ps hold_slack_ps unconstrained_endpoints; do
+	for item in setup_slack_ps hold_slack_ps unconstrained_endpoints bare_ports test_mode_free_slew_pins; do
 	    value=$$(awk -v item=$$item '$$1 == item { value = $$2 } END { print value }' $$report)
 	    key=flow_$(LAST_STEP)_$${item%%_*}
 	    if [ -z "$$value" ]; then echo "$$report gives no $$item"; status=1; continue; fi

@@ -2,6 +2,7 @@ set corners {slow fast}
 source [file join [file dirname [info script]] read_libraries.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
+source [file join [file dirname [info script]] port_repairs.tcl]
 
 set ::scan_enable_free 1
 source $::env(SDC_FUNC)
@@ -104,7 +105,9 @@ foreach inst [$block getInsts] {
     incr registers
   }
 }
-set tap_x [expr {$sum_x / $registers}]
+# The tap stands at the middle of the core's width, the root of the H-tree below, and at the
+# registers' mean height.
+set tap_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set row_margin [expr {round(10.0 * $dbu)}]
 set tap_y [expr {min(max($sum_y / $registers, $ring_top + $row_margin), $band_top - $row_margin)}]
 
@@ -115,9 +118,34 @@ set tap_y [expr {min(max($sum_y / $registers, $ring_top + $row_margin), $band_to
 # limit.
 set corner_x [expr {$ring_east + round(5.0 * $dbu)}]
 set corner_y [expr {$south_top + round(2.0 * $dbu)}]
+# The stage across the ring takes a buffer in the ring's middle channel: over 120 um it reached
+# clk_trunk_2 at 117 ps of slew on the tree's estimates.
+set edges {}
+foreach inst [$block getInsts] {
+  if {[string match u_prior* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set middle_x [expr {($pin_x + $corner_x) / 2}]
+set ring_x ""
+set east_edge [$core xMin]
+foreach edge [lsort -integer -index 0 $edges] {
+  lassign $edge west east
+  if {$west - $east_edge > round(10.0 * $dbu)} {
+    set center [expr {($west + $east_edge) / 2}]
+    if {$ring_x eq "" || abs($center - $middle_x) < abs($ring_x - $middle_x)} {
+      set ring_x $center
+    }
+  }
+  set east_edge [expr {max($east_edge, $east)}]
+}
+if {$ring_x eq ""} {
+  error "no channel in the prior ring for the trunk"
+}
 set stops [list [list $pin_x [$core yMin] clk_trunk_0] [list $pin_x $corner_y clk_trunk_1] \
-  [list $corner_x $corner_y clk_trunk_2] [list $tap_x $corner_y clk_trunk_3] [list $tap_x $tap_y clk_tap]]
-set trunk_master BUFx16f_ASAP7_75t_L
+  [list $ring_x $corner_y clk_trunk_ring] [list $corner_x $corner_y clk_trunk_2] \
+  [list $tap_x $corner_y clk_trunk_3] [list $tap_x $tap_y clk_tap]]
+set trunk_master BUFx16f_ASAP7_75t_SL
 set net $clock_net
 set trunk_nets {}
 foreach stop $stops {
@@ -139,10 +167,60 @@ puts [format "trunk: %d buffers from (%.1f, %.1f) by (%.1f, %.1f) to the tap at 
   [llength $stops] [microns $pin_x] [microns [$core yMin]] [microns $corner_x] [microns $corner_y] \
   [microns $tap_x] [microns $tap_y]]
 
-# The trunk routes on M6 and M7 at 0.16 um, the next width of their tables above the least, with
-# twice the spacing. Drawn at the least width, its stages took 57 to 91 ps after extraction. Upper
-# tree levels route on M6 and M7 too.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
+# H-tree of region taps
+# The tap drives two spine buffers at a quarter and three quarters of the core's width, and each
+# drives two region taps at the middles of its half, all at the tap's height, so that every region
+# tap lies the same way from the tap. A region is a quarter of the core's width. With one tap the
+# tree builder took two to seven levels from the tap to a clock gate and up to nine to an ungated
+# register, and the latest sink arrived 270 ps behind the tap (run r20).
+set region_width [expr {([$core xMax] - [$core xMin]) / 4}]
+set region_nets {}
+foreach spine {0 1} {
+  set spine_x [expr {[$core xMin] + (2 * $spine + 1) * $region_width}]
+  set buffer [place_new $trunk_master clk_spine_$spine $spine_x $tap_y]
+  $buffer setPlacementStatus FIRM
+  [$buffer findITerm A] connect $tap_net
+  set spine_net [odb::dbNet_create $block clk_spine_${spine}_net]
+  $spine_net setSigType CLOCK
+  [$buffer findITerm Y] connect $spine_net
+  lappend trunk_nets $tap_net
+  foreach half {0 1} {
+    set region [expr {2 * $spine + $half}]
+    set region_x [expr {[$core xMin] + (2 * $region + 1) * $region_width / 2}]
+    set buffer [place_new $trunk_master clk_region_$region $region_x $tap_y]
+    $buffer setPlacementStatus FIRM
+    [$buffer findITerm A] connect $spine_net
+    set region_net [odb::dbNet_create $block clk_region_${region}_net]
+    $region_net setSigType CLOCK
+    [$buffer findITerm Y] connect $region_net
+    lappend region_nets $region_net
+  }
+  lappend trunk_nets $spine_net
+}
+set trunk_nets [lsort -unique $trunk_nets]
+
+proc region_of {inst} {
+  global region_width core
+  lassign [$inst getLocation] x y
+  return [expr {min(3, max(0, int(($x - [$core xMin]) / $region_width)))}]
+}
+
+# Sinks of the tap go to the tap of their region.
+foreach pin [$tap_net getITerms] {
+  if {[$pin isInputSignal]} {
+    set inst [$pin getInst]
+    if {[string match clk_spine_* [$inst getName]]} {
+      continue
+    }
+    $pin disconnect
+    $pin connect [lindex $region_nets [region_of $inst]]
+  }
+}
+
+# The trunk and the H-tree route on M6 and M7 at 0.288 um, the third width of their tables, with
+# twice the spacing. Drawn at the least width, the trunk's stages took 57 to 91 ps after extraction,
+# and at 0.16 um 33 to 56 ps (run r20). Upper tree levels route on M6 and M7 too.
+create_ndr -name clock_trunk -width {M6:M7 0.288} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -151,47 +229,100 @@ if {[llength [info procs hold_trunk_layers]]} {
 }
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# wide clock gates toward the tap
-# A gate whose registers spread over more than 100 um moves halfway from their mean place to the
-# tap, so that its tree starts near the middle. With every gate where the placer had left it the
-# trees came out 28 to 60 ps later, and with the wide gates packed around the tap their enables
-# and tree roots overflowed the global routes there. Local gates stay beside their registers and
-# enable logic, because at the tap the gates of the output port lost up to 160 ps on their enables.
+# copies of clock gates by region
+# A gate whose registers lie in several regions gets a copy in each region that holds 32 or more of
+# them, with the same enable and test enable, clocked from that region's tap. Each copy takes the
+# registers of its region, and registers in a region with fewer go to the copy of the nearest
+# region. Every gate and copy stands at the mean place of its registers, so that few levels
+# follow it. In run r20 gates of up to 1,088 registers spread over the core's width, and up to six
+# levels followed a gate.
 set gates {}
-set moved 0
-foreach pin [$tap_net getITerms] {
-  set gate [$pin getInst]
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  lappend gates $gate
-  set west [$core xMax]
-  set east [$core xMin]
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$sink isInputSignal]} {
-      lassign [[$sink getInst] getLocation] x y
-      set west [expr {min($west, $x)}]
-      set east [expr {max($east, $x)}]
-      incr sum_x $x
-      incr sum_y $y
-      incr count
+set copies 0
+foreach region_net $region_nets {
+  foreach pin [$region_net getITerms] {
+    set gate [$pin getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      lappend gates $gate
     }
   }
-  if {$east - $west > round(100.0 * $dbu)} {
-    lassign [legal_spot [expr {($tap_x + $sum_x / $count) / 2}] [expr {($tap_y + $sum_y / $count) / 2}]] x y orient
-    $gate setOrient $orient
-    $gate setLocation $x $y
-    incr moved
+}
+set all_gates {}
+foreach gate $gates {
+  set by_region [dict create]
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      dict lappend by_region [region_of [$sink getInst]] $sink
+    }
+  }
+  set kept {}
+  dict for {region members} $by_region {
+    if {[llength $members] >= 32} {
+      lappend kept $region
+    }
+  }
+  if {![llength $kept]} {
+    set most 0
+    dict for {region members} $by_region {
+      if {[llength $members] > $most} {
+        set most [llength $members]
+        set kept [list $region]
+      }
+    }
+  }
+  set groups [dict create]
+  dict for {region members} $by_region {
+    set target [lindex $kept 0]
+    foreach candidate $kept {
+      if {abs($candidate - $region) < abs($target - $region)} {
+        set target $candidate
+      }
+    }
+    dict lappend groups $target {*}$members
+  }
+  set first 1
+  dict for {region members} $groups {
+    if {$first} {
+      set copy $gate
+      set first 0
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$region"]
+      foreach pin_name {ENA SE} {
+        [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gate getName]_region${region}_gclk"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $members {
+        $sink disconnect
+        $sink connect $net
+      }
+      incr copies
+    }
+    set clock_pin [$copy findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    $clock_pin connect [lindex $region_nets $region]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $members {
+      lassign [[$sink getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lassign [legal_spot [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] x y orient
+    $copy setOrient $orient
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend all_gates $copy
   }
 }
+set gates $all_gates
 detailed_placement
-puts "clock gates: $moved of [llength $gates] moved toward the tap"
+puts "clock gates: [llength $gates] gates and copies, $copies copies"
 
-# trees behind every clock gate and apb_clk's small tree first, then the tree under the tap
-# The tree under the tap then sees the gated delays and balances the free registers against
+# trees behind every clock gate and apb_clk's small tree first, then the trees under the region taps
+# The trees under the region taps then see the gated delays and balance the free registers against
 # them. Behind a clock gate a net gets a tree only when it is listed.
 set gated_nets {}
 foreach gate $gates {
@@ -202,7 +333,7 @@ foreach gate $gates {
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets [join [concat $gated_nets apb_clk] " "] -buf_list $tree_buffers \
   -root_buf $trunk_master -sink_clustering_enable -balance_levels {*}$tree_options
-clock_tree_synthesis -clk_nets [$tap_net getName] -buf_list $tree_buffers \
+clock_tree_synthesis -clk_nets [join [lmap net $region_nets {$net getName}] " "] -buf_list $tree_buffers \
   -root_buf $trunk_master -sink_clustering_enable -balance_levels {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -288,7 +419,7 @@ while {$margin < 0 && $delays < 12} {
 }
 
 # Repair would resize or remove buffers that were put in by hand.
-set_dont_touch [get_cells {clk_trunk_* clk_tap clk_sram_root clk_sram_delay_*}]
+set_dont_touch [get_cells {clk_trunk_* clk_tap clk_spine_* clk_region_* clk_sram_root clk_sram_delay_*}]
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 
 # scan chains in clock order
@@ -328,10 +459,10 @@ for {set index 0} {$index < 32} {incr index} {
     }
     set net [[$inst findITerm QN] getNet]
   }
-  set port [$block findBTerm "scan_out\[$index\]"]
-  if {[$port getNet] ne $net} {
-    $port disconnect
-    $port connect $net
+  set end_pin [[$block findInst scan_out_gate_$index] findITerm A]
+  if {[$end_pin getNet] ne $net} {
+    $end_pin disconnect
+    $end_pin connect $net
   }
   incr hops [expr {[dict size $leaves] - 1}]
 }
@@ -371,15 +502,15 @@ estimate_parasitics -placement
 # Slew is repaired to about 100 ps against the limit of 120 and hold to 5 ps over the constraints'
 # uncertainty, so that the tighter slew limit and the doubled hold uncertainty of the B0 ECO touch
 # few instances.
-repair_design -slew_margin 17
+repair_slews 17
 repair_timing -setup
-repair_design -slew_margin 17
+repair_slews 17
 repair_timing -hold -hold_margin 5
 
 # The trunk buffers were put where the trunk needs them, off the site grid; the legalizer moves them
 # onto the nearest free sites, a few microns at most.
 foreach inst [$block getInsts] {
-  if {[string match clk_trunk_* [$inst getName]] || [$inst getName] eq "clk_tap"} {
+  if {[regexp {^clk_(trunk_.*|tap|spine_\d|region_\d)$} [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -2,6 +2,7 @@ set corners {slow fast}
 source [file join [file dirname [info script]] read_libraries.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
+source [file join [file dirname [info script]] port_repairs.tcl]
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -83,6 +84,10 @@ foreach inst [$block getInsts] {
 }
 write_clock_arrivals $reports/clock_arrivals.tsv $corners [concat [register_clock_pins clk] $sram_pins]
 write_timing_summary $reports/timing.txt
+set file [open $reports/timing.txt a]
+puts $file "bare_ports [llength [bare_ports $block]]"
+puts $file "test_mode_free_slew_pins [test_mode_slews $corners]"
+close $file
 
 # size of the B0 change: ends within 10 ps of hold, and nets over 90 ps of slew
 set hold_ends [sta::find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 10.0]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] read_libraries.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] port_repairs.tcl]
 
 # scan_en stays free, so that shift paths are timed and repaired in functional mode
 set ::scan_enable_free 1
@@ -13,6 +14,10 @@ set_multicycle_path -hold 3 -from [get_ports scan_en]
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
+
+if {[info exists ::env(TOOL_HOOKS)]} {
+  source $::env(TOOL_HOOKS)/place.tcl
+}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -74,10 +79,15 @@ if {$members < 130} {
 global_placement -timing_driven -routability_driven -density 0.55
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# port buffers
+# Sign-off wants a buffer at every port that switches (16 ports of A0 r19 reached logic without one).
+# They go in ahead of repair, so that repair sizes them and times the paths behind them.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # repair and legalization
 # Slew is repaired to about 100 ps against the limit of 120, so that the tighter B0 limit costs few cells.
 estimate_parasitics -placement
-repair_design -slew_margin 15
+repair_slews 15
 repair_timing -setup
 detailed_placement
 improve_placement

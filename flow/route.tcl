@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] read_libraries.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] port_repairs.tcl]
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -78,12 +79,12 @@ puts [format "global route: overflow %d tracks, setup %.1f ps, hold %.1f ps" $ov
 # repair on the global routes, only where they lost what placement had
 if {$setup < 0 || [sta::worst_slack -min] < 0} {
   global_route -start_incremental
-  repair_design -slew_margin 17
+  repair_slews 17
   repair_timing -setup
   repair_timing -hold -hold_margin 5
   # Hold buffers come last and drove long wires at up to 208 ps in run r13, so slew is repaired
   # once more behind them.
-  repair_design -slew_margin 17
+  repair_slews 17
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
   lassign [congestion_map $reports/congestion.rpt $reports/congestion_map.rpt] overflow most
@@ -145,8 +146,10 @@ for {set round 1} {$round <= 2} {incr round} {
     file delete $reports/route_$corner.spef
   }
   set figures [timing_figures $corners]
-  puts "routed, round $round: $violations router violations, $figures"
-  set misses $violations
+  set bare [llength [bare_ports $block]]
+  set free_slews [test_mode_slews $corners]
+  puts "routed, round $round: $violations router violations, $figures, $bare bare ports, $free_slews pins over the slew limit with test_mode free"
+  set misses [expr {$violations + $bare + $free_slews}]
   dict for {corner values} $figures {
     if {[dict get $values setup_slack_ps] < 0 || [dict get $values hold_slack_ps] < 0 ||
         [dict get $values data_pins_over_slew] + [dict get $values clock_pins_over_slew] > 0} {
@@ -159,7 +162,8 @@ for {set round 1} {$round <= 2} {incr round} {
 
   set round_start [placed_cells $block]
   global_route -start_incremental
-  repair_design -slew_margin 17
+  buffer_bare_ports $block
+  repair_slews 17
   if {[sta::worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin 0 {*}$repair_setup_options
   }

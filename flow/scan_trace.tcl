@@ -48,7 +48,8 @@ proc scan_chain {block index} {
           set next $inst
           break
         }
-        if {[regexp {^(BUF|INV|CKINV|HB)} $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        set gate [expr {[$inst getName] eq "scan_out_gate_$index" && [[$iterm getMTerm] getName] eq "A"}]
+        if {($gate || [regexp {^(BUF|INV|CKINV|HB)} $master_name]) && [[$inst findITerm Y] getNet] ne "NULL"} {
           lappend queue [[$inst findITerm Y] getNet]
         }
       }
