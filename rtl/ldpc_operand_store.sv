@@ -20,9 +20,14 @@ module ldpc_operand_store (
 
   logic          write;
   logic          trail_load [2];
-  logic          enable [2][4];
-  logic          write_enable [2][4];
-  logic [5:0]    address [2][4];
+
+  // The quarter index of the macro selects and addresses is packed. As an unpacked index the sign-off reader of
+  // the RTL stored it reversed in a memory word, so each copy paired by name with another quarter's copy of the
+  // netlist, and the random cycles of the RTL check started the pairs from different values.
+  logic [3:0]      enable [2];
+  logic [3:0]      write_enable [2];
+  logic [3:0][5:0] address [2];
+
   logic [255:0]  write_data [4];
   logic [255:0]  read_data [2][4];
   logic [1023:0] trail [2];
