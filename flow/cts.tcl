@@ -105,21 +105,20 @@ foreach inst [$block getInsts] {
     incr registers
   }
 }
-# The tap stands at the middle of the core's width, the root of the H-tree below, and at the
-# registers' mean height.
-set tap_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set tap_x [expr {$sum_x / $registers}]
 set row_margin [expr {round(10.0 * $dbu)}]
 set tap_y [expr {min(max($sum_y / $registers, $ring_top + $row_margin), $band_top - $row_margin)}]
 
-# LVT buffers at the pin, at the top of the climb, at the band's southwest corner beside the ring,
-# below the tap and at the tap. With no buffer below the tap, the stage into it ran 230 um and
+# SLVT buffers at the pin, at the top of the climb, in the ring's middle channel, at the band's
+# southwest corner beside the ring, below the tap and at the tap. SLVT took 10 ps off the trunk of
+# LVT on the tree's estimates. With no buffer below the tap, the stage into it ran 230 um and
 # reached the tap at 142 ps of slew (run r13), and with none at the top of the climb the stage from
 # the pin to the corner ran 248 um and reached 134 ps at sign-off (run r18), both over the 120 ps
 # limit.
 set corner_x [expr {$ring_east + round(5.0 * $dbu)}]
 set corner_y [expr {$south_top + round(2.0 * $dbu)}]
 # The stage across the ring takes a buffer in the ring's middle channel: over 120 um it reached
-# clk_trunk_2 at 117 ps of slew on the tree's estimates.
+# clk_trunk_2 at 117 ps of slew on the tree's estimates, over the 85 ps that B0 needs.
 set edges {}
 foreach inst [$block getInsts] {
   if {[string match u_prior* [$inst getName]] && [[$inst getMaster] isBlock]} {
@@ -167,59 +166,9 @@ puts [format "trunk: %d buffers from (%.1f, %.1f) by (%.1f, %.1f) to the tap at 
   [llength $stops] [microns $pin_x] [microns [$core yMin]] [microns $corner_x] [microns $corner_y] \
   [microns $tap_x] [microns $tap_y]]
 
-# H-tree of region taps
-# The tap drives two spine buffers at a quarter and three quarters of the core's width, and each
-# drives two region taps at the middles of its half, all at the tap's height, so that every region
-# tap lies the same way from the tap. A region is a quarter of the core's width. With one tap the
-# tree builder took two to seven levels from the tap to a clock gate and up to nine to an ungated
-# register, and the latest sink arrived 270 ps behind the tap (run r20).
-set region_width [expr {([$core xMax] - [$core xMin]) / 4}]
-set region_nets {}
-foreach spine {0 1} {
-  set spine_x [expr {[$core xMin] + (2 * $spine + 1) * $region_width}]
-  set buffer [place_new $trunk_master clk_spine_$spine $spine_x $tap_y]
-  $buffer setPlacementStatus FIRM
-  [$buffer findITerm A] connect $tap_net
-  set spine_net [odb::dbNet_create $block clk_spine_${spine}_net]
-  $spine_net setSigType CLOCK
-  [$buffer findITerm Y] connect $spine_net
-  lappend trunk_nets $tap_net
-  foreach half {0 1} {
-    set region [expr {2 * $spine + $half}]
-    set region_x [expr {[$core xMin] + (2 * $region + 1) * $region_width / 2}]
-    set buffer [place_new $trunk_master clk_region_$region $region_x $tap_y]
-    $buffer setPlacementStatus FIRM
-    [$buffer findITerm A] connect $spine_net
-    set region_net [odb::dbNet_create $block clk_region_${region}_net]
-    $region_net setSigType CLOCK
-    [$buffer findITerm Y] connect $region_net
-    lappend region_nets $region_net
-  }
-  lappend trunk_nets $spine_net
-}
-set trunk_nets [lsort -unique $trunk_nets]
-
-proc region_of {inst} {
-  global region_width core
-  lassign [$inst getLocation] x y
-  return [expr {min(3, max(0, int(($x - [$core xMin]) / $region_width)))}]
-}
-
-# Sinks of the tap go to the tap of their region.
-foreach pin [$tap_net getITerms] {
-  if {[$pin isInputSignal]} {
-    set inst [$pin getInst]
-    if {[string match clk_spine_* [$inst getName]]} {
-      continue
-    }
-    $pin disconnect
-    $pin connect [lindex $region_nets [region_of $inst]]
-  }
-}
-
-# The trunk and the H-tree route on M6 and M7 at 0.288 um, the third width of their tables, with
-# twice the spacing. Drawn at the least width, the trunk's stages took 57 to 91 ps after extraction,
-# and at 0.16 um 33 to 56 ps (run r20). Upper tree levels route on M6 and M7 too.
+# The trunk routes on M6 and M7 at 0.288 um, the third width of their tables, with twice the spacing.
+# Drawn at the least width, its stages took 57 to 91 ps after extraction, and at 0.16 um 33 to 56 ps
+# (run r20). Upper tree levels route on M6 and M7 too.
 create_ndr -name clock_trunk -width {M6:M7 0.288} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -229,100 +178,47 @@ if {[llength [info procs hold_trunk_layers]]} {
 }
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# copies of clock gates by region
-# A gate whose registers lie in several regions gets a copy in each region that holds 32 or more of
-# them, with the same enable and test enable, clocked from that region's tap. Each copy takes the
-# registers of its region, and registers in a region with fewer go to the copy of the nearest
-# region. Every gate and copy stands at the mean place of its registers, so that few levels
-# follow it. In run r20 gates of up to 1,088 registers spread over the core's width, and up to six
-# levels followed a gate.
+# wide clock gates toward the tap
+# A gate whose registers spread over more than 100 um moves halfway from their mean place to the
+# tap, so that its tree starts near the middle. With every gate where the placer had left it the
+# trees came out 28 to 60 ps later, and with the wide gates packed around the tap their enables
+# and tree roots overflowed the global routes there. Local gates stay beside their registers and
+# enable logic, because at the tap the gates of the output port lost up to 160 ps on their enables.
 set gates {}
-set copies 0
-foreach region_net $region_nets {
-  foreach pin [$region_net getITerms] {
-    set gate [$pin getInst]
-    if {[string match ICG* [[$gate getMaster] getName]]} {
-      lappend gates $gate
-    }
+set moved 0
+foreach pin [$tap_net getITerms] {
+  set gate [$pin getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
   }
-}
-set all_gates {}
-foreach gate $gates {
-  set by_region [dict create]
+  lappend gates $gate
+  set west [$core xMax]
+  set east [$core xMin]
+  set sum_x 0
+  set sum_y 0
+  set count 0
   foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$sink isInputSignal]} {
-      dict lappend by_region [region_of [$sink getInst]] $sink
-    }
-  }
-  set kept {}
-  dict for {region members} $by_region {
-    if {[llength $members] >= 32} {
-      lappend kept $region
-    }
-  }
-  if {![llength $kept]} {
-    set most 0
-    dict for {region members} $by_region {
-      if {[llength $members] > $most} {
-        set most [llength $members]
-        set kept [list $region]
-      }
-    }
-  }
-  set groups [dict create]
-  dict for {region members} $by_region {
-    set target [lindex $kept 0]
-    foreach candidate $kept {
-      if {abs($candidate - $region) < abs($target - $region)} {
-        set target $candidate
-      }
-    }
-    dict lappend groups $target {*}$members
-  }
-  set first 1
-  dict for {region members} $groups {
-    if {$first} {
-      set copy $gate
-      set first 0
-    } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$region"]
-      foreach pin_name {ENA SE} {
-        [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
-      }
-      set net [odb::dbNet_create $block "[$gate getName]_region${region}_gclk"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      foreach sink $members {
-        $sink disconnect
-        $sink connect $net
-      }
-      incr copies
-    }
-    set clock_pin [$copy findITerm CLK]
-    if {[$clock_pin getNet] ne "NULL"} {
-      $clock_pin disconnect
-    }
-    $clock_pin connect [lindex $region_nets $region]
-    set sum_x 0
-    set sum_y 0
-    foreach sink $members {
       lassign [[$sink getInst] getLocation] x y
+      set west [expr {min($west, $x)}]
+      set east [expr {max($east, $x)}]
       incr sum_x $x
       incr sum_y $y
+      incr count
     }
-    lassign [legal_spot [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] x y orient
-    $copy setOrient $orient
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    lappend all_gates $copy
+  }
+  if {$east - $west > round(100.0 * $dbu)} {
+    lassign [legal_spot [expr {($tap_x + $sum_x / $count) / 2}] [expr {($tap_y + $sum_y / $count) / 2}]] x y orient
+    $gate setOrient $orient
+    $gate setLocation $x $y
+    incr moved
   }
 }
-set gates $all_gates
 detailed_placement
-puts "clock gates: [llength $gates] gates and copies, $copies copies"
+puts "clock gates: $moved of [llength $gates] moved toward the tap"
 
-# trees behind every clock gate and apb_clk's small tree first, then the trees under the region taps
-# The trees under the region taps then see the gated delays and balance the free registers against
+# trees behind every clock gate and apb_clk's small tree first, then the tree under the tap
+# The tree under the tap then sees the gated delays and balances the free registers against
 # them. Behind a clock gate a net gets a tree only when it is listed.
 set gated_nets {}
 foreach gate $gates {
@@ -331,9 +227,12 @@ foreach gate $gates {
 # SLVT tree buffers: with LVT the tree under the tap took about 260 ps in seven levels, which with
 # the trunk put the latest sink 60 ps over the 380 ps insertion limit
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Clock pins within 80 ps at the slow corner, so that B0, which keeps this tree, meets its 90 ps. With the
+# libraries' limit alone, leaf buffers' inputs reached 103.5 ps on the tree's estimates.
+set_max_transition 80 -clock_path [get_clocks clk]
 clock_tree_synthesis -clk_nets [join [concat $gated_nets apb_clk] " "] -buf_list $tree_buffers \
   -root_buf $trunk_master -sink_clustering_enable -balance_levels {*}$tree_options
-clock_tree_synthesis -clk_nets [join [lmap net $region_nets {$net getName}] " "] -buf_list $tree_buffers \
+clock_tree_synthesis -clk_nets [$tap_net getName] -buf_list $tree_buffers \
   -root_buf $trunk_master -sink_clustering_enable -balance_levels {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -419,7 +318,7 @@ while {$margin < 0 && $delays < 12} {
 }
 
 # Repair would resize or remove buffers that were put in by hand.
-set_dont_touch [get_cells {clk_trunk_* clk_tap clk_spine_* clk_region_* clk_sram_root clk_sram_delay_*}]
+set_dont_touch [get_cells {clk_trunk_* clk_tap clk_sram_root clk_sram_delay_*}]
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 
 # scan chains in clock order
@@ -510,7 +409,7 @@ repair_timing -hold -hold_margin 5
 # The trunk buffers were put where the trunk needs them, off the site grid; the legalizer moves them
 # onto the nearest free sites, a few microns at most.
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk_.*|tap|spine_\d|region_\d)$} [$inst getName]]} {
+  if {[string match clk_trunk_* [$inst getName]] || [$inst getName] eq "clk_tap"} {
     $inst setPlacementStatus PLACED
   }
 }
