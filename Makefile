@@ -113,10 +113,15 @@ signoff: $(call step_base,finish).odb $(B0_FINAL).odb
 	status=0
 	$(MAKE) --no-print-directory signoff_a0 || status=1
 	python3 scripts/check_clock.py $(DESIGN_DIR)/finish/reports/clock_arrivals.tsv || status=1
+	$(MAKE) --no-print-directory clock_segments || status=1
 	python3 scripts/check_cells.py $(A0_FINAL).v $(KIT_LEFS) || status=1
+	$(MAKE) --no-print-directory scan_shift || status=1
+	$(MAKE) --no-print-directory reset_x || status=1
 	$(MAKE) --no-print-directory signoff_b0 || status=1
 	python3 scripts/check_clock.py $(B0_DIR)/eco_b0/reports/clock_arrivals.tsv || status=1
 	python3 scripts/check_cells.py $(B0_FINAL).v $(KIT_LEFS) || status=1
+	$(MAKE) --no-print-directory scan_shift_b0 || status=1
+	$(MAKE) --no-print-directory reset_x_b0 || status=1
 	exit $$status
 
 # one revision's whole run, into its own build folder
@@ -240,7 +245,8 @@ ci:
 	status=0
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants || status=1
 	$(MAKE) --no-print-directory $(LAST_STAGE) || exit 1
-	for check in $(if $(filter floorplan,$(LAST_STAGE)),,check_timing) check_floorplan; do
+	for check in $(if $(filter floorplan,$(LAST_STAGE)),,check_timing) check_floorplan \
+	    $(if $(filter finish,$(LAST_STAGE)),scan_shift reset_x); do
 	    $(MAKE) --no-print-directory $$check || { echo "ci: $$check failed"; status=1; }
 	done
 	$(MAKE) --no-print-directory -j 2 -k --output-sync=target equivalence early || { echo "ci: equivalence or early failed"; status=1; }

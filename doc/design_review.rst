@@ -68,9 +68,8 @@ The last column names the checks that cover each finding. These checks exist:
    * - synthesis record
      - The run record *Synthesis cell count and the lane count*.
 
-The twelve testbench runs pass on the frozen RTL. These checks have not run yet: a four-state simulation of the
-reset, a scan shift simulation through each chain, and the sign-off checks of setup timing, static IR drop and
-clock-domain crossing. The first clock tree and the first routed A0 have no run record yet.
+The twelve testbench runs pass on the frozen RTL. The scan shift and four-state reset simulations of the final
+netlist and the sign-off checks are recorded in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +322,77 @@ clock-domain crossing. The first clock tree and the first routed A0 have no run 
      - Fixed after the freeze: a commit or abort cancels every read of the job still on its way, as the close
        and a new refresh already did. Ownership was already taken only once the prior read is issued.
      - protocol (late read, the commit form only)
+
+
+Clock structure review
+----------------------
+
+After the first routed runs missed the 380 ps insertion limit by about 100 ps, a new clock structure was proposed
+for A0: an SLVT trunk on a 0.288 um rule, a two-level H-tree from a tap at the core's middle to four region taps
+along the lane band, copies of wide clock gates in each region, and segment budgets (trunk 120 ps, tap to gate
+110 ps, gate 15 ps, behind the gate 110 ps, 25 ps for routing). It was reviewed against the requirements before
+it was built, by estimates from the libraries and the kit's RC values. The findings are CR-1 to CR-10, and the
+run record *Clock insertion: segments and three attempts* gives what the attempts measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 8 36
+
+   * - ID
+     - Finding
+     - Severity
+     - Recommendation and outcome
+   * - CR-1
+     - The trunk budget of 120 ps is below the physical floor. An SLVT BUFx16f costs 21 to 25 ps at SS, and a
+       stage of about 115 um on M7 costs 32 to 36 ps in all, so the 395 um from the pin to a central tap takes
+       145 to 165 ps. A wider rule gains little at these stage lengths, and BUFx24 is no faster below 150 fF.
+     - high
+     - Budget 150 ps for the trunk. Measured on the tree's estimates: 198 ps (attempt a) and 201 ps (attempt c).
+   * - CR-2
+     - The total is marginal: 225 ps from the pin to a region tap and 140 to 170 ps more to the latest sink,
+       365 to 395 ps at SS. A single tap cannot reach 380 ps.
+     - high
+     - Go to the H-tree (attempt c) after measuring the routed trunk. Attempt (c) read 475.9 ps, because the
+       tree builder put five levels between a region tap and the gates.
+   * - CR-3
+     - Nominal insertion is stated two ways: the midpoint of early and late arrival, and late over 1.05. At SS
+       the late to early ratio is 1.155, not 1.105.
+     - medium
+     - The segment report times the tree without derates, which is what the limit means.
+   * - CR-4
+     - Placement estimates take clock wires at the kit's averaged value, not the non-default rule, which adds
+       about 40 ps to a 130 um stage.
+     - medium
+     - Route and extract the trunk before judging an attempt. Not done for (a) and (c), which were judged on
+       estimates only.
+   * - CR-5
+     - Skew and the port-register window have no budget. The west region holds half the register area of the
+       east ones and would arrive about 30 ps early, and a tap at the register mean lies east of the middle.
+     - high
+     - Attempt (c) read 74.7 ps of skew across its regions. Attempt (a), with one tap, read 33.8 ps.
+   * - CR-6
+     - The SRAM branch has no budget, and a 350 um branch from the tap may make the north-east SRAMs the latest
+       sinks.
+     - medium
+     - Kept on its branch from the tap; the SRAM pins are inside the skew window in each attempt.
+   * - CR-7
+     - An 85 ps slew target at SS has no margin, since SLVT transitions are 1.37 to 1.44 times slower at SS than
+       at the typical corner, where sign-off allows 60 ps.
+     - medium
+     - Leaves aim at 65 ps at SS; the segment check fails any clock pin over 85 ps.
+   * - CR-8
+     - Gate copies are exact only before the tree is built. Afterwards their clock nets differ, and their shared
+       enable nets span up to 380 um.
+     - medium
+     - Copy only into regions with 32 or more of a gate's registers (done in attempt c). Copies are not in the
+       landed flow.
+   * - CR-9
+     - M6 runs horizontally in ASAP7, and above 0.033 um the LEF already asks 0.072 um of spacing, so the rule's
+       double spacing has no effect.
+     - low
+     - The rule stands as written; the tracks it takes over the SRAM tiers are few.
+   * - CR-10
+     - OCV on the common trunk is removed by clock reconvergence pessimism removal; paths between regions
+       diverge at the tap and pay about 24 ps. Power and the SLVT share are acceptable.
+     - low
+     - None.

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] read_libraries.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] port_repairs.tcl]
 
 # B0 constraints: hold uncertainty 10 ps and max transition 90 ps
 set ::REVISION B0
@@ -42,21 +43,6 @@ proc check_changes {changes flops start_flops limit} {
   }
 }
 
-# pins over the slew limit with test_mode free
-# The constraints hold test_mode, so timing and its slew report pass over the test_mode net, but
-# sign-off judges slew on every net: it read 333 ps on that net's way to a reset bypass at the east
-# edge of A0 r19, where the flow had read no pin over the limit.
-proc test_mode_slews {corners} {
-  unset_case_analysis [get_ports test_mode]
-  set count 0
-  foreach corner $corners {
-    with_output_to_variable slews {report_check_types -max_slew -violators -corner $corner}
-    incr count [llength [regexp -all -line -inline {\(VIOLATED\)} $slews]]
-  }
-  set_case_analysis 0 [get_ports test_mode]
-  return $count
-}
-
 set start [placed_cells $block]
 set start_flops [sequential_count $block]
 set before [timing_figures $corners]
@@ -94,39 +80,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
 
   # buffers at bare ports
-  # Sign-off wants a buffer or pad at every digital port, and 16 ports of A0 r19 reach logic directly
-  # (apb_paddr, apb_psel, apb_penable, dec_ready, apb_prdata[6]), since its flow adds no port
-  # buffers of its own. Each such port gets one beside its pin, which takes over all it drove or
-  # drives it.
-  if {$round == 1} {
-    set dbu [$block getDbUnitsPerMicron]
-    set port_buffers {}
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set bare 0
-      foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
-          set bare 1
-        }
-      }
-      if {$bare} {
-        set box [$bterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
-          -location [list $x $y] -buffer_name port_buffer]
-      }
-    }
-    puts "port buffers: [llength $port_buffers]"
-  }
+  # A0's flow buffers every port, but a repair may leave a port reaching logic again; on B0 of r20,
+  # dec_data[0] and dec_data[2] did. Each such port gets a buffer beside its pin in every round.
+  puts "port buffers: [llength [buffer_bare_ports $block]]"
 
-  repair_design -slew_margin 5
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 5
-  set_case_analysis 0 [get_ports test_mode]
+  repair_slews 5
   repair_timing -hold -hold_margin 2 {*}$hold_options
 
   # Setup repair aims at zero slack, which closes A0's last misses (one path at -2.2 ps in run r18)
@@ -195,9 +153,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set after [timing_figures $corners]
   set free_slews [test_mode_slews $corners]
-  puts "round $round: $violations router violations, $after, $free_slews pins over the slew limit with test_mode free"
+  set bare [llength [bare_ports $block]]
+  puts "round $round: $violations router violations, $after, $free_slews pins over the slew limit with test_mode free, $bare bare ports"
 
-  set misses [expr {$free_slews > 0}]
+  set misses [expr {$free_slews > 0 || $bare > 0}]
   dict for {corner figures} $after {
     if {[dict get $figures hold_slack_ps] < 0 || [dict get $figures data_pins_over_slew] > 0} {
       incr misses
@@ -264,6 +223,8 @@ write_clock_arrivals $reports/clock_arrivals.tsv $corners [concat [register_cloc
 write_timing_summary $reports/timing.txt
 set file [open $reports/timing.txt a]
 puts $file "router_violations $violations"
+puts $file "bare_ports [llength [bare_ports $block]]"
+puts $file "test_mode_free_slew_pins [test_mode_slews $corners]"
 close $file
 
 # what changed, and the timing before and after
