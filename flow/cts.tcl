@@ -74,18 +74,19 @@ set ring_top [$core yMin]
 set ring_east [$core xMin]
 set band_top [$core yMax]
 set south_top [$core yMin]
+# Only the macros count: the units' standard cells stand anywhere, and with them the band's
+# south-west corner came out between 153 and 229 um from run to run.
 foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
   switch -glob [$inst getName] {
     u_prior* {
       set ring_top [expr {max($ring_top, [[$inst getBBox] yMax])}]
       set ring_east [expr {max($ring_east, [[$inst getBBox] xMax])}]
     }
     u_posterior* {set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]}
-    u_operand* - u_message* {
-      if {[[$inst getMaster] isBlock]} {
-        set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
-      }
-    }
+    u_operand* - u_message* {set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]}
   }
 }
 set sinks {}
@@ -109,15 +110,13 @@ set tap_x [expr {$sum_x / $registers}]
 set row_margin [expr {round(10.0 * $dbu)}]
 set tap_y [expr {min(max($sum_y / $registers, $ring_top + $row_margin), $band_top - $row_margin)}]
 
-# SLVT buffers at the pin, at the top of the climb, in the ring's middle channel, at the band's
-# southwest corner beside the ring, below the tap and at the tap. SLVT took 10 ps off the trunk of
-# LVT on the tree's estimates. With no buffer below the tap, the stage into it ran 230 um and
+# SLVT buffers at the pin, at the top of the climb, in the ring's middle channel, east of the ring,
+# below the tap and at the tap. SLVT took 10 ps off the trunk of LVT on the tree's estimates. With no buffer below the tap, the stage into it ran 230 um and
 # reached the tap at 142 ps of slew (run r13), and with none at the top of the climb the stage from
 # the pin to the corner ran 248 um and reached 134 ps at sign-off (run r18), both over the 120 ps
 # limit.
-set corner_x [expr {$ring_east + round(5.0 * $dbu)}]
 set corner_y [expr {$south_top + round(2.0 * $dbu)}]
-# The stage across the ring takes a buffer in the ring's middle channel: over 120 um it reached
+# The stage across the ring takes a buffer in the ring's middle channel: over 200 um it reached
 # clk_trunk_2 at 117 ps of slew on the tree's estimates, over the 85 ps that B0 needs.
 set edges {}
 foreach inst [$block getInsts] {
@@ -125,7 +124,7 @@ foreach inst [$block getInsts] {
     lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
   }
 }
-set middle_x [expr {($pin_x + $corner_x) / 2}]
+set middle_x [expr {($pin_x + $ring_east) / 2}]
 set ring_x ""
 set east_edge [$core xMin]
 foreach edge [lsort -integer -index 0 $edges] {
@@ -141,6 +140,9 @@ foreach edge [lsort -integer -index 0 $edges] {
 if {$ring_x eq ""} {
   error "no channel in the prior ring for the trunk"
 }
+# The buffer east of the ring stands halfway from the ring channel to the tap's column, so that the
+# stages on either side of it are alike, and at least 5 um clear of the ring.
+set corner_x [expr {max($ring_east + round(5.0 * $dbu), ($ring_x + $tap_x) / 2)}]
 set stops [list [list $pin_x [$core yMin] clk_trunk_0] [list $pin_x $corner_y clk_trunk_1] \
   [list $ring_x $corner_y clk_trunk_ring] [list $corner_x $corner_y clk_trunk_2] \
   [list $tap_x $corner_y clk_trunk_3] [list $tap_x $tap_y clk_tap]]
