@@ -57,11 +57,12 @@ if {"utilization" in $groups} {
   if {$utilization < 54.0 || $utilization > 64.0} {
     fail [format "utilization %.1f%% is outside 54 to 64%% (56%% at the floorplan, repair and taps on top)" $utilization]
   }
-  set file [open $flow_dir/floorplan.tcl]
-  set source [read $file]
-  close $file
-  if {![regexp {set utilization 0\.56\M} $source] || ![regexp {set aspect 1\.5\M} $source]} {
-    fail "floorplan.tcl no longer sizes the core at 56% utilization and 3:2"
+  # the outline fixed at the freeze (plan, section Floorplan)
+  set die [$block getDieArea]
+  foreach {what box width height} [list core $core 504.576 332.64 die $die 513.216 341.28] {
+    if {abs([um [$box dx]] - $width) > 0.001 || abs([um [$box dy]] - $height) > 0.001} {
+      fail [format "the %s is %.3f x %.3f um, not the fixed %.3f x %.3f um" $what [um [$box dx]] [um [$box dy]] $width $height]
+    }
   }
   set aspect [expr {double([$core dx]) / [$core dy]}]
   if {$aspect < 1.4 || $aspect > 1.6} {
