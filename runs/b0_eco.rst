@@ -162,3 +162,45 @@ own reading after fill: setup +4.9 ps, hold +4.7 ps (FF), no data pin over 90 ps
 free, and three clock pins of A0's tree over 90 ps at the slow corner (99.6 ps at
 ``clkbuf_leaf_223_clk_tap_net/A``, 92.6 and 90.2 ps), which the ECO may not change; A0 had one. SLVT share
 16.05%, hold buffers 2.18% of the cell area (``scripts/check_cells.py``). Sign-off has not read it.
+
+B0 of A0 run r22
+----------------
+
+A0 now buffers every port and repairs the ``test_mode`` net in its own flow (``runs/a0_fourth_pass.rst``), and
+the ECO takes the same procedures, counts a bare port as a miss in every round and reports both figures. On r22
+it changed 0.29% of the cells (311 added, 360 resized, 1 moved, none removed, of 230,868), no register or clock
+gate, and buffered no port, since none was bare. After its first round the only miss left was one clock pin of
+A0's tree, so rounds 3 to 5 changed nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (ECO's own reading, B0 limits)
+     - A0 r22
+     - B0
+   * - slow, setup slack
+     - +1.6 ps
+     - +1.6 ps
+   * - fast, hold slack (SRAM margin taken off)
+     - +0.2 ps
+     - +2.2 ps
+   * - slow, data pins over 90 ps
+     - 232
+     - 0
+   * - clock pins over 90 ps
+     - 1
+     - 1 (91.1 ps)
+   * - pins over 90 ps with ``test_mode`` free
+     - 
+     - 1 (the same clock pin)
+   * - bare ports
+     - 0
+     - 0
+
+The clock pin is ``clkbuf_3_6__f__045719_/A`` of A0's tree, which the ECO may not change. The final netlist holds
+230,822 standard cells without taps (``scripts/check_cells.py``: SLVT 14.69%, hold buffers 1.86% of the cell
+area), and its tree is A0's: 434.6 to 481.2 ps at SS by the mean of early and late arrival, skew 46.6 ps
+(``scripts/check_clock.py``). The scan shift simulation passes on all 32 chains and the four-state reset
+simulation on its 1,525 checks (``make scan_shift_b0``, ``make reset_x_b0``). Sign-off has not read this B0: the
+whole run of A0 r22 held the machine.

@@ -180,3 +180,23 @@ paths, the causes and the fixes.
      - 0
      - 103,441
      - a0_third_pass.rst
+   * - r21
+     - operand store's selects packed, 133,352 cells
+     - finish, GDS
+     - -67.0 placed, +0.2 after fill
+     - 0.000 after fill
+     - +10.3 after fill
+     - 359
+     - 0
+     - 
+     - a0_fourth_pass.rst
+   * - r22
+     - same, trunk placed from the macros
+     - finish, GDS, B0
+     - -67.0 placed, +1.6 after fill
+     - 0.000 after fill
+     - +5.2 after fill
+     - 330
+     - 0
+     - 103,106
+     - a0_fourth_pass.rst
