@@ -766,14 +766,21 @@ Clock tree
 the north-east posterior macros, are about 800 um away in Manhattan distance. The clock pin of each macro is at
 the top end of its pin edge (46.6 um up on a ``fakeram7_64x256``, 83.6 um up on the 84 um macros). Insertion
 delay must stay within 380 ps to every sink and skew within 60 ps over all ``clk`` sinks, SRAM clock pins
-included. The tree runs a placed trunk of LVT buffers on M6 and M7 under a non-default rule (0.16 um, the next width
-of their tables above the least, at twice the spacing), up the first channel of the ring, east along the foot of
-the lane band over the south tier, and up to a tap at the mean place of the registers. A buffer stands at the
-pin, at the top of the climb, at the band's south-west corner, below the tap and at the tap, so that no stage runs
-much over 150 um and the trunk's slew stays under the 120 ps limit. The tree below
-the tap is built of SLVT buffers. The SRAM clock pins hang on a branch of their own from the tap and are balanced
+included. The tree runs a placed trunk of six SLVT BUFx16f on M6 and M7 under a non-default rule (0.288 um, the
+third width of their tables, at twice the spacing): at the pin, at the top of the climb up the ring's first
+channel, in the ring's middle channel, east of the ring halfway to the tap's column, below the tap and at the tap,
+which stands at the mean place of the registers. The stops are taken from the macros alone, and no stage runs much
+over 110 um. The tree below the tap is built of SLVT buffers, with its leaves aimed at 65 ps of slew at the
+registers and every clock pin bounded at 80 ps at the slow corner on the tree's estimates, so that B0, which keeps
+A0's tree, meets its 90 ps. The SRAM clock pins hang on a branch of their own from the tap and are balanced
 ahead of the register mean inside the skew window, with the advance budgeted at the fast corner where it is
 smallest, so that the SRAMs' 50 ps input hold (typical-only view, an estimate) needs few buffers.
+
+Insertion is budgeted by segment at the slow corner without derates: port and trunk to the tap 120 ps, tap to a
+clock gate 110 ps, the gate 15 ps, behind the gate 110 ps, and 25 ps for routing, or 235 ps from the tap to an
+ungated register. ``make clock_segments`` measures each sink's segments and fails over a budget. The trunk alone
+takes about 200 ps on this path, so the budgets and the 380 ps limit are not met (run record *Clock insertion:
+segments and three attempts*).
 
 Measured figures
 ~~~~~~~~~~~~~~~~
