@@ -76,5 +76,9 @@ with the mutant it was owned at entry 124 as touched, aborted at entry 155 and o
 
 With the committed RTL, ``make bench`` passes all twelve runs, and the refresh run now ends at cycle 18,787
 instead of 15,957 (2.6 to 3.8 s in three runs). ``signoff run --only lock,design,bench`` passes in Verilator
-(bench 104 s). The sign-off mutant check was not run again, so whether its draw now counts the survivor as
-caught is not recorded here.
+(bench 104 s). The mutant check of the whole sign-off run of A0 r22 (``runs/signoff_a0_fourth.rst``) passes its bars, and
+the scoreboard's survivor is no longer among its survivors. Four remain, the other four of the table above
+(``ldpc_operand_store.sv:47`` and ``:37``, ``ldpc_window_port.sv:148``, ``ldpc_posterior_store.sv:70``, the
+last two drawn as control mutants). That run did not try the survivors for equivalence, since its proof ran
+out of memory beside the other checks (the tool's process ended with signal 9), so the findings of the table
+stand as the project's own reading.
