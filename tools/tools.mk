@@ -131,3 +131,13 @@ define run_report
 	    SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
 	    laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(3)/$(basename $(notdir $(1))).log $(1)
 endef
+
+# hand-off views of final database $(1) at corner $(2) in mode $(3), for revision $(4), into $(5) with the
+# work files in $(6)
+define run_views
+	mkdir -p $(5) $(6)
+	env DESIGN_NAME=$(DESIGN_NAME) IN=$(1) SPEF_BASE=$(1) CORNER=$(2) MODE=$(3) REVISION=$(4) \
+	    VIEWS_DIR=$(5) REPORTS_DIR=$(6) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	    THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    laypnr -threads $(TOOL_THREADS) -no_init -exit -log $(6)/views_$(2)_$(3).log $(FLOW_DIR)/views.tcl
+endef
