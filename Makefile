@@ -18,7 +18,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .ONESHELL:
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route finish eco_b0 signoff signoff_a0 signoff_b0 equivalence early bench model \
+.PHONY: FORCE synth floorplan place cts route finish eco_b0 signoff signoff_a0 signoff_b0 equivalence early bench model views \
     check_floorplan check_timing ci scan_shift scan_shift_b0 reset_x reset_x_b0 clock_segments
 
 include tools/tools.mk
@@ -61,7 +61,7 @@ LAYOUT_STEPS := $(foreach stage,$(STAGES),$(STEPS_$(stage)))
 
 step_base = $(DESIGN_DIR)/$(1)/$(DESIGN_NAME)
 step_input = $(if $(2),$(call step_base,$(2)).odb,$(NETLIST))
-FLOW_SHARED = $(filter-out $(LAYOUT_STEPS:%=$(FLOW_DIR)/%.tcl) $(FLOW_DIR)/eco_b0.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/check_% $(FLOW_DIR)/clock_segments.tcl,$(wildcard $(FLOW_DIR)/*))
+FLOW_SHARED = $(filter-out $(LAYOUT_STEPS:%=$(FLOW_DIR)/%.tcl) $(FLOW_DIR)/eco_b0.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/check_% $(FLOW_DIR)/clock_segments.tcl $(FLOW_DIR)/views.tcl,$(wildcard $(FLOW_DIR)/*))
 # the repair rounds on routed wires, in the route step and the B0 ECO
 STEP_PROCS_route := $(FLOW_DIR)/eco_procs.tcl
 
@@ -101,6 +101,39 @@ $(B0_FINAL).odb: $(STAMP_DIR)/eco_b0
 
 eco_b0: $(B0_FINAL).odb
 
+# hand-off views of each revision
+# The timing models and the constraints come from one session a corner, each with that corner's libraries
+# alone: with several corners loaded the fast model takes the slow clock-to-output.
+VIEW_SESSIONS := slow_func fast_func slow_shift
+VIEWS_a0 := $(DESIGN_DIR)/views
+VIEWS_b0 := $(B0_DIR)/views
+FINAL_a0 := $(A0_FINAL)
+FINAL_b0 := $(B0_FINAL)
+REVISION_a0 := A0
+REVISION_b0 := B0
+VIEW_DB_a0 := $(call step_base,finish).odb
+VIEW_DB_b0 := $(B0_FINAL).odb
+
+define views_rules
+$(STAMP_DIR)/views_$(1): $$(VIEW_DB_$(1)) FORCE
+	$$(call update_stamp,"$$(LAYOUT_VERSION)" "$(VIEW_SESSIONS)",$$(FINAL_$(1)).odb $$(FINAL_$(1)).def $$(FINAL_$(1)).v $$(FINAL_$(1)).gds $$(FINAL_$(1))_slow.spef $$(FINAL_$(1))_fast.spef $(FLOW_DIR)/views.tcl $(FLOW_DIR)/read_libraries.tcl scripts/check_views.py $(SDC_FUNC) $(SDC_SHIFT))
+
+$$(VIEWS_$(1))/views_check.txt: $(STAMP_DIR)/views_$(1)
+	rm -rf $$(VIEWS_$(1)) $$(VIEWS_$(1))_work
+	$$(foreach session,$(VIEW_SESSIONS),$$(call run_views,$$(FINAL_$(1)),$$(word 1,$$(subst _, ,$$(session))),$$(word 2,$$(subst _, ,$$(session))),$$(REVISION_$(1)),$$(VIEWS_$(1)),$$(VIEWS_$(1))_work)
+	)
+	for mode in func shift; do cp $$(VIEWS_$(1))_work/$(DESIGN_NAME)_$$$${mode}_slow.sdc $$(VIEWS_$(1))/$(DESIGN_NAME)_$$$$mode.sdc; done
+	for suffix in .gds .v _slow.spef _fast.spef; do cp $$(FINAL_$(1))$$$$suffix $$(VIEWS_$(1))/; done
+	python3 scripts/check_views.py --def $$(FINAL_$(1)).def --lef $$(VIEWS_$(1))/$(DESIGN_NAME).lef \
+	    --liberty slow=$$(VIEWS_$(1))/$(DESIGN_NAME)_slow.lib fast=$$(VIEWS_$(1))/$(DESIGN_NAME)_fast.lib \
+	    --ports slow=$$(VIEWS_$(1))_work/ports_slow.tsv fast=$$(VIEWS_$(1))_work/ports_fast.tsv \
+	    -o $$@.new
+	mv $$@.new $$@
+endef
+$(foreach revision,a0 b0,$(eval $(call views_rules,$(revision))))
+
+views: $(VIEWS_a0)/views_check.txt $(VIEWS_b0)/views_check.txt
+
 # sign-off of both revisions, one whole run at a time, with the own checks of the targets that the
 # sign-off command does not measure
 SIGNOFF_B0 := signoff/$(DESIGN_NAME)_b0.toml
@@ -122,6 +155,7 @@ signoff: $(call step_base,finish).odb $(B0_FINAL).odb
 	python3 scripts/check_cells.py $(B0_FINAL).v $(KIT_LEFS) || status=1
 	$(MAKE) --no-print-directory scan_shift_b0 || status=1
 	$(MAKE) --no-print-directory reset_x_b0 || status=1
+	$(MAKE) --no-print-directory views || status=1
 	exit $$status
 
 # one revision's whole run, into its own build folder
