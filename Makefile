@@ -19,7 +19,7 @@ SHELL := /bin/bash
 .ONESHELL:
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan place cts route finish eco_b0 signoff signoff_a0 signoff_b0 equivalence early bench model views \
-    check_floorplan check_timing ci scan_shift scan_shift_b0 reset_x reset_x_b0 clock_segments
+    check_floorplan check_timing ci scan_shift scan_shift_b0 reset_x reset_x_b0 clock_segments floorplan_picture
 
 include tools/tools.mk
 
@@ -204,6 +204,12 @@ SEGMENT_REPORTS = $(DESIGN_DIR)/$(SEGMENT_STEP)/reports
 clock_segments: $(call step_base,$(SEGMENT_STEP)).odb
 	$(call run_report,$(FLOW_DIR)/clock_segments.tcl,$(call step_base,$(SEGMENT_STEP)),$(SEGMENT_REPORTS),$(if $(filter finish,$(SEGMENT_STEP)),SPEF_BASE=$(A0_FINAL)))
 	python3 scripts/clock_segments.py $(SEGMENT_REPORTS)/clock_segments.tsv $(SEGMENT_REPORTS)/clock_slews.tsv
+
+# floorplan picture and its legend for the README, from A0's final DEF
+floorplan_picture: $(call step_base,finish).def
+	python3 scripts/floorplan_picture.py --def $(A0_FINAL).def \
+	    --lef $(KIT_LEFS) $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef) \
+	    -o doc/floorplan.png --legend doc/floorplan_legend.rst
 
 # checks
 # Negative slack or unconstrained endpoints after the last step, and router violations, fail unless
