@@ -1,10 +1,12 @@
 Kayagum-LDPC integration notes
 ==============================
 
-``ldpc_decoder`` is delivered as a hard macro with 46 SRAM macros inside, signal routing on M1 to M7 and supply
-pins on M8 and M9. Its ports and registers are specified in the *Kayagum-LDPC interface*. A0 and B0 share the
-outline, the pins, the macros and the clock tree topology, so one LEF serves both revisions, while their timing
-views differ.
+``ldpc_decoder`` is delivered as a hard macro of 513.216 x 341.28 um (175,150 um²) with 46 SRAM macros inside,
+signal routing on M1 to M7 and supply pins on M8 and M9. Its ports and registers are specified in the
+*Kayagum-LDPC interface*. Two revisions are handed off. A0 is layout run r22, and B0 is an ECO of A0's routed
+database of that run. They share the outline, the pins, the macros and the clock tree, while their timing views
+differ. Every measured figure below names the run it comes from. Figures that rest on a path through an SRAM use
+the kit's typical-only SRAM views and are estimates.
 
 
 Clocks
@@ -32,48 +34,64 @@ decoded data must therefore run on the same divided clock, or on its phase as it
 clock needs a synchronizer outside the block. The block needs no phase relation between ``clk`` and ``apb_clk``.
 
 
-Reset sequencing
-----------------
+Clock latency
+-------------
 
-``rst_n`` and ``apb_rst_n`` are active low and may be asserted at any time and in any order, asynchronously. Each
-is released through a two-stage synchronizer in its own domain, so its clock must run while it is released and
-afterwards. The block's registers have synchronous resets, and the synchronizer keeps its domain in reset for at
-least two clock edges after the release, so a reset pulse needs no minimum width beyond the clear pulse width of
-the synchronizer flops. Ready and valid outputs fall as soon as a reset is asserted, without a clock edge, so the
-receiving logic sees no transfer from a block in reset. Each domain may be reset alone, with the effects given in
-the *Kayagum-LDPC interface*.
-
-The constraints bound the paths from the reset inputs as follows. With the output budgets of the section Port
-timing, an output forced low reaches the receiving register within one period of the assertion. The release has
-no hold requirement, because it passes through the synchronizer.
+The chip's clock tree must deliver ``clk`` to the detector's and consumer's registers at the time at which the
+block's tree delivers it to the block's own registers. The block's tree runs from the ``clk`` pin on the south
+edge to every ``clk`` sink, SRAM clock pins included. The figures below are those of the routed and extracted tree
+of A0 run r22, timed without the OCV derates (``make clock_segments`` on the finish step). The earliest sink is
+the latest less the skew, since the records give the latest sink and the skew.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 20 20 20
 
-   * - Path
-     - Bound
-   * - ``rst_n`` to the clear of its synchronizer
-     - one ``clk`` period
-   * - ``rst_n`` to ``det_llr_ready``, ``det_ext_valid`` and ``dec_valid``
-     - one ``clk`` period less the output's budget
-   * - ``apb_rst_n`` to the clear of its synchronizer
-     - one ``apb_clk`` period
-   * - ``apb_rst_n`` to ``apb_pready``
-     - one ``apb_clk`` period less the output's budget
+   * - ``clk``, routed tree of A0 run r22
+     - Slow (SS)
+     - Fast (FF)
+     - Project limit
+   * - Latest sink
+     - 488.1 ps
+     - 325.8 ps
+     - 380 ps
+   * - Earliest sink
+     - 443.0 ps
+     - 282.0 ps
+     -
+   * - Skew over all sinks
+     - 45.1 ps
+     - 43.8 ps
+     - 60 ps
+   * - Mean over the sinks
+     - not measured
+     - not measured
+     -
 
-CONFIG keeps its value through ``rst_n`` alone. The first sector after reset latches CONFIG when it starts, so
-software should write CONFIG before the detector sends the first sector's LLRs, or the reset values
-(8 iterations, window K of 2, offset 1) apply to that sector.
+B0 keeps A0's tree, which the ECO may not change and which the frozen check of B0's sign-off compares with A0's. The ECO's
+own reading of the routed tree of B0 (ECO of A0 run r22, ``scripts/check_clock.py``) gives 434.6 to 481.2 ps at
+the slow corner with a skew of 46.6 ps. That figure is the mean of early and late arrival with the derates, which
+understates the nominal figure at the slow corner (*Clock insertion: segments and three attempts*, section Where
+the time goes), so it does not compare directly with the table. B0's tree at the fast corner has not been
+measured.
+
+Insertion misses the project's limit of 380 ps at the slow corner, and the miss is open (*Kayagum-LDPC design
+plan*, section Clock tree). The latency of ``apb_clk`` has not been measured.
+
+The Liberty views carry the clock latency in their arcs, so a chip that times the block through them needs no
+separate latency figure. A chip that times the block flat, with its netlist and SPEF, sees the block's tree
+itself.
 
 
 Port timing
 -----------
 
-Each budget is the share of the period used outside the block. It counts from the mean arrival of the clock at
-the block's port registers, at every corner. The rest of the period is left to the path between the pin and the
-port register, less the setup uncertainty of 21 ps. Hold is checked with no external delay and an uncertainty of
-5 ps in A0 and 10 ps in B0. The transition limit is 120 ps in A0 and 90 ps in B0.
+Each budget is the share of the period used outside the block. It counts from the clock's arrival at a reference
+register inside the block, the register whose clock arrival lies nearest the mean over all registers of that
+clock at every corner (``-reference_pin`` of the port delays). The rest of the period is left to the path between
+the pin and the port register, less the setup uncertainty of 21 ps. Hold is checked with no external delay and an
+uncertainty of 5 ps in A0 and 10 ps in B0. The transition limit is 120 ps in A0 and 90 ps in B0. Cell and net
+delays take derates of 5%, and SRAM delays 10%.
 
 .. list-table::
    :header-rows: 1
@@ -99,16 +117,89 @@ port register, less the setup uncertainty of 21 ps. Hold is checked with no exte
      - 2.2 ns
      - 0 ns
      - 2.8 ns
+   * - ``scan_*``, functional mode
+     - the chain's
+     - 30% of the period
+     - 0
+     - 70% of the period
    * - all, in shift
      - both
      - 3.0 ns (30%)
      - 0 ns
      - 7.0 ns
 
-The budgets apply to inputs and outputs alike. Each port is timed with a ``BUFx4_ASAP7_75t_R`` driving it and a
-4 fF load, and each port that switches has a buffer at the boundary. The chip must balance the clock of the
-detector's and consumer's registers to the mean arrival at this block's port registers, which the Liberty view
-reports. The reset and test inputs are not timed against a clock in the functional mode.
+The budgets apply to inputs and outputs alike. Inside the block each port is timed with a ``BUFx4_ASAP7_75t_R``
+driving it and a 4 fF load, and every port that switches has a BUFx4 buffer at the boundary. The reset and test
+inputs are not timed against a clock in the functional mode. The fourth whole sign-off run of A0 r22 passes slack
+in both modes at every corner, with a worst setup slack of +4.7 ps and a worst hold slack of +6.0 ps.
+
+
+Reset sequencing
+----------------
+
+``rst_n`` and ``apb_rst_n`` are active low. At power-up both are held low while both clocks run. They may be
+released in either order, and later each may be asserted alone, at any time and asynchronously. The four-state
+reset simulation of the final netlists releases ``apb_rst_n`` first and then ``rst_n``, asserts each alone and
+both together, and passes on A0 and B0 of run r22 (``make reset_x``, ``make reset_x_b0``).
+
+Each reset is released through a two-stage synchronizer in its own domain (``ldpc_reset_sync``), so its clock
+must run while it is released and afterwards. The block's other registers have synchronous resets, and the
+synchronizer keeps its domain in reset for at least two clock edges after the release, so a reset pulse needs no
+minimum width beyond the clear pulse width of the synchronizer flops. Ready and valid outputs fall as soon as a
+reset is asserted, without a clock edge, so the receiving logic sees no transfer from a block in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 22 32
+
+   * - Alone
+     - While asserted
+     - Kept
+     - After the release
+   * - ``rst_n``
+     - ``det_llr_ready``, ``det_ext_valid`` and ``dec_valid`` are low. Sectors in progress are abandoned without
+       ``dec_last``. Gather buffers, scoreboard, window port, sector numbering, counters and STATUS are cleared.
+     - CONFIG, the APB port, SRAM contents (unused)
+     - The domain leaves reset at the second (or third) ``clk`` edge and its ports open one cycle later.
+       First-pass beats are dropped until a quarter-0 beat of column 0.
+   * - ``apb_rst_n``
+     - ``apb_pready`` is low, so no transfer completes. CONFIG returns to 0x00000128 and the status copies read 0.
+     - The ``clk`` domain, which decodes on with its latched settings
+     - The domain leaves reset at the second (or third) ``apb_clk`` edge. A held transfer completes in its first
+       access phase. Sectors use the reset values of CONFIG until it is written.
+
+The *Kayagum-LDPC interface* (section Resets) gives the full effects. Software should write CONFIG after
+``apb_rst_n`` is released and before the detector sends the first sector's LLRs, or the reset values (8
+iterations, window K of 2, offset 1) apply to that sector.
+
+The constraints bound the assertion up to the synchronizers. The way from a reset through the synchronizers'
+asynchronous set to the outputs it forces low is not bounded, because timing does not follow that arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 22 30
+
+   * - Path
+     - Bound
+     - Checked by
+   * - ``rst_n`` to the clears of its synchronizer
+     - one ``clk`` period
+     - timing, functional mode
+   * - ``apb_rst_n`` to the clears of its synchronizer
+     - one ``apb_clk`` period
+     - timing, functional mode
+   * - ``rst_n`` to ``det_llr_ready``, ``det_ext_valid`` and ``dec_valid``
+     - none
+     - testbench and reset simulation, without delays
+   * - ``apb_rst_n`` to ``apb_pready``
+     - none
+     - testbench and reset simulation, without delays
+   * - Release of either reset
+     - no hold requirement
+     -
+
+The third whole sign-off run of A0 r19 read a recovery slack of +206.8 ps from ``rst_n`` to its synchronizer. The
+delay from a reset to the outputs it forces low has not been measured.
 
 
 Pins
@@ -141,20 +232,105 @@ The side of each interface follows the chip's data flow from the detector to the
 lie on the west edge between the prior ring and the posterior macros, the decoded output pins at the middle of the
 east edge and the APB pins on the north edge above the prior ring. ``clk`` enters 27 um from the south-west corner.
 Placing ``apb_clk`` and ``apb_rst_n`` with the APB pins, ``test_mode`` beside ``clk``, and ``rst_n`` beside
-``scan_en`` in the middle of the south edge is a decision of this block. ``rst_n`` sits in the middle so that it
-reaches the forced-low outputs on the west and east edges within their bounds. Signal pins are on M4 on the west
-and east edges and on M5 on the north and south edges.
+``scan_en`` in the middle of the south edge is a decision of this block. ``rst_n`` left the south-west corner
+because its paths to the forced-low outputs on the west and east edges missed by 141 ps from there (placement run
+r1). Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, at least 4 um from
+each corner.
 
 
-Power
------
+Routing at the top
+------------------
 
-The supply pins are the block's M8 and M9 straps, ``VDD`` and ``VSS``. The chip grid must connect to them over the
-whole block, and chip wiring over the block must keep clear of them. The block is a routing blockage on M1 to M7.
+The block's core lies 4.32 um inside its outline on every side, and its signal pins sit on the outline. The
+records derive no halo that the chip must keep around the block, and the chip's own spacing rules apply at its
+edge.
 
-The block's sign-off limit for static IR drop is 3% of the supply on each rail, measured from its M8 and M9 pins,
-with 3 mW for each SRAM macro (138 mW for the 46) and the standard cells at the activity of the workload run. The
-drop in the chip grid up to these pins adds to the block's 3%, so the chip's limit must leave room for both.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Layers
+     - Use inside the block
+     - Chip wiring over the block
+   * - M1 to M7
+     - Cell pins and rails on M1, signals on M2 to M7 (clock trunk and upper levels on M6 and M7), supply rails
+       on M2 and straps on M5 to M7
+     - None. The block is a routing blockage on these layers.
+   * - M8, M9
+     - ``VDD`` and ``VSS`` straps, which are the block's supply pins
+     - The chip grid connects to the straps. Other chip wiring keeps clear of them.
+
+Sign-off's routing check takes M7 as the block's top signal layer.
+
+
+Power and supply
+----------------
+
+The block has one supply domain with the pins ``VDD`` and ``VSS`` at a nominal 0.7 V. The pins are the M8 and M9
+straps of the block's grid, which run over the whole core. The chip grid must connect to them over the whole
+block. The third and fourth whole sign-off runs of A0 (r19 and r22) took the supplies at the M9 pin shapes, 46 of
+``VDD`` and 47 of ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - every row
+   * - M5
+     - straps
+     - 0.12 um
+     - a ``VDD`` and ``VSS`` pair every 5.4 um
+   * - M6
+     - straps
+     - 0.288 um
+     - a pair every 5.4 um
+   * - M7
+     - straps
+     - 0.544 um
+     - a pair every 21.6 um
+   * - M8, M9
+     - straps and supply pins
+     - 1.6 um
+     - a pair every 10.8 um, 1.0 um between ``VDD`` and ``VSS``, 6.6 um between pairs
+   * - M5 over the SRAMs
+     - straps on the SRAMs' M4 supply stripes
+     - 0.12 um
+     - a pair every 5.4 um
+
+The block's limit for static IR drop is 3% of the supply on each rail (21 mV at 0.7 V), measured from its M9
+pins, with 3 mW for each SRAM macro (138 mW for the 46) and the standard cells at the activity of the workload
+run. This is the whole budget of the block. The drop in the chip grid up to these pins adds to it, so the chip's
+limit must leave room for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at the workload activity
+     - 463.2 mW
+     - fourth whole sign-off run of A0 r22
+   * - Static drop, ``VDD`` and ``VSS``
+     - within 3% (passes)
+     - fourth whole sign-off run of A0 r22, whose record gives no drop figure
+   * - Static drop, ``VDD`` and ``VSS``
+     - 1.39% and 1.37% at 466.7 mW
+     - third whole sign-off run of A0 r19
+   * - Power and drop of B0
+     - not measured
+     - B0 has had no whole sign-off run
+
+The SRAMs enter the power only as their Liberty views and the configuration's 3 mW a macro give it. The activity
+comes from a simulation without cell delays, so glitch power is left out.
 
 
 Test
@@ -162,55 +338,204 @@ Test
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 22 14 14 50
 
-   * - Port
-     - Functional
-     - Scan test
-   * - ``test_mode``
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Effect
+   * - Functional (mission)
      - 0
-     - 1, which bypasses the reset synchronizers, so ``rst_n`` and ``apb_rst_n`` act directly.
-   * - ``scan_en``
      - 0
-     - 1 in shift, which opens the clock gates, and 0 in capture.
-   * - ``scan_in[31:0]``
-     - unused
-     - One input a chain.
-   * - ``scan_out[31:0]``
-     - not used
-     - One output a chain.
+     - The reset synchronizers are in the reset paths and every ``scan_out`` is held low.
+   * - Scan shift
+     - 1
+     - 1
+     - Every scan flop takes its scan input, the clock gates are open and ``rst_n`` and ``apb_rst_n`` act directly.
+   * - Scan capture
+     - 1
+     - 0
+     - The flops take their functional data, with the resets acting directly.
 
-There are 32 chains, each in one clock domain. Chain 31 is in ``apb_clk`` and chains 0 to 30 are in ``clk``, and
-chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Both clocks run at 10 ns in shift, and all ports are timed
-at 30% of the period. All registers are scan registers except the reset synchronizers, and no chain ends on the
-first stage of a synchronizer. In the chip's mission mode ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0
-and ``scan_out`` is not used.
+Both clocks run at 10 ns (100 MHz) in shift. In the chip's mission mode ``test_mode``, ``scan_en`` and
+``scan_in`` are held at 0. No constraints exist for capture, so capture has not been timed. The shift mode is
+timed by the block's shift constraints and passes in the fourth whole sign-off run of A0 r22.
 
+There are 32 chains, each in one clock domain, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. All
+registers are scan registers except the reset synchronizers, and no chain ends on the first stage of a
+synchronizer. Placement stitches the ``clk`` flops into chains 0 to 30 in a serpentine order over strips 10.8 um
+wide and splits them evenly, so their lengths differ by one flop at most. Each ``scan_out`` is its chain's end
+gated by ``test_mode``.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 36 34
 
-Each revision is handed off with these views, built by the repository's Makefile.
+   * - Chains
+     - Clock
+     - Ports
+     - Flops (stitch report of A0 run r22)
+   * - 0 to 30
+     - ``clk``
+     - ``scan_in[30:0]``, ``scan_out[30:0]``
+     - 1,157 in 26 chains, 1,158 in 5 chains
+   * - 31
+     - ``apb_clk``
+     - ``scan_in[31]``, ``scan_out[31]``
+     - 126
+   * - All
+     -
+     -
+     - 35,998
+
+The lengths are those of the stitch report of A0 run r22 (``place/reports/scan_chains.tsv``), which the trace
+of the final netlist of run r20 gave too. The 32 chains pass the scan shift simulation at these lengths on A0 and
+B0 (``make scan_shift``, ``make scan_shift_b0``), and B0 keeps A0's chains. A load of the
+longest chain takes 1,158 cycles, 11.58 us at 10 ns.
+
+In shift every input and output is timed at 3.0 ns (30%) against the reference register of its clock, as in the
+section Port timing.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
-   * - View
-     - Content
-   * - GDS
-     - The routed block with the SRAM macro layouts merged.
-   * - LEF
-     - Abstract: outline, signal pins, ``VDD`` and ``VSS`` on the M8 and M9 straps, blockage of M1 to M7.
-   * - Liberty
-     - Timing model of the ports at the slow corner (0.63 V, 100 °C) for setup and the fast corner for hold,
-       with the clock latency to the port registers.
-   * - Netlist
-     - Verilog of the final layout with scan chains, SRAMs as instances of the kit's ``fakeram`` cells.
-   * - SPEF
-     - Parasitics extracted from the final layout, for flat timing of the chip.
-   * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes.
+   * - Clock
+     - Ports in shift
+   * - ``clk``
+     - ``scan_in[30:0]``, ``scan_out[30:0]``, ``scan_en``, ``test_mode``, ``rst_n``, ``det_*``, ``dec_*``
+   * - ``apb_clk``
+     - ``scan_in[31]``, ``scan_out[31]``, ``apb_rst_n``, ``apb_p*``
 
-The SRAM models of the ASAP7 kit have a typical view only, so timing through them is derated at the other
-corners, and figures that rest on them are estimates.
+
+A0 and B0
+---------
+
+B0 is an ECO of A0's routed database of run r22 under a raised hold margin and a tighter transition limit. The
+*B0 ECO* notes (``eco/README.rst``) describe it, and ``runs/b0_eco.rst`` records its run. Flow figures are each
+step's own reading after fill, at the revision's own limits unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - A0 (run r22)
+     - B0 (ECO of A0 r22)
+   * - Hold uncertainty, every clock
+     - 5 ps
+     - 10 ps
+   * - Max transition
+     - 120 ps
+     - 90 ps
+   * - Setup uncertainty, port budgets, clocks
+     - as in the section Port timing
+     - the same
+   * - Cells added, resized, moved, removed
+     -
+     - 311, 360, 1, 0 (672 of 230,868 placed cells, 0.29%)
+   * - Registers and clock gates added
+     -
+     - none
+   * - Setup slack, slow corner (flow)
+     - +1.6 ps
+     - +1.6 ps
+   * - Hold slack, fast corner (flow)
+     - +5.2 ps (+0.2 ps at B0 limits)
+     - +2.2 ps
+   * - Data pins over 90 ps, slow corner
+     - 232
+     - 0
+   * - Clock pins over 90 ps
+     - 1
+     - 1 (91.1 ps at ``clkbuf_3_6__f__045719_/A``)
+   * - Whole sign-off run
+     - pass, setup +4.7 ps, hold +6.0 ps
+     - not run
+   * - SLVT share, hold-buffer area
+     - 14.6%, 1.86%
+     - 14.69%, 1.86%
+   * - Standard cells without taps
+     - 230,511
+     - 230,822
+   * - Scan shift and four-state reset simulations
+     - pass
+     - pass
+
+The ECO may add, resize or move at most 3% of the placed cells and add no register or clock gate. Sign-off's
+frozen check holds B0's ports, logic, clock tree, pins, pin order and outline to A0's final DEF. The clock pin
+over 90 ps belongs to A0's tree, which the ECO may not change, so it can only be mended in A0 (listed in
+``signoff/pending``). B0's setup slack of +1.6 ps and hold slack of +2.2 ps are the ECO's own readings, since
+sign-off has not read this B0.
+
+
+Hand-off views
+--------------
+
+``make views`` builds the views of each revision, A0 in ``build/ldpc_decoder/views`` and B0 in
+``build/ldpc_decoder_b0/views``, from that revision's final database. None of them is committed. The views of A0 run r22 and of its B0 ECO were
+built and checked (``views_check.txt``: ``VIEWS PASS`` on both).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``ldpc_decoder.gds``
+     - The final layout after fill, merged from the final DEF with the kit's standard-cell layouts and the vias
+       made from the LEF. Each SRAM instance is an empty abstract, a cell named after its macro
+       (``fakeram7_64x256``, ``fakeram_256x128``, ``fakeram7_256x256``) with no shapes, because the kit has no
+       layout of them. The chip's own merge must supply them. The merge fails on any other cell without a
+       layout.
+   * - ``ldpc_decoder.lef``
+     - Abstract with the outline, the signal pins on M4 and M5, the ``VDD`` and ``VSS`` straps on M8 and M9 as
+       pins, and an obstruction over the whole outline on each of M1 to M7. M8 and M9 carry no obstruction.
+   * - ``ldpc_decoder.v``
+     - Final netlist with the scan chains, the SRAMs as instances of the kit's ``fakeram`` cells. A0's is written
+       before fill, B0's after it and lists the filler cells.
+   * - ``ldpc_decoder_slow.spef``, ``ldpc_decoder_fast.spef``
+     - Parasitics extracted from the final layout. The kit's extraction rules hold one model, so both files come
+       from it.
+   * - ``ldpc_decoder_func.sdc``, ``ldpc_decoder_shift.sdc``
+     - The block's constraints of each mode as the timer writes them, without ``set_driving_cell``, since at the
+       top the real driver stands at each port.
+   * - ``ldpc_decoder_slow.lib``, ``ldpc_decoder_fast.lib``
+     - Liberty timing models of the block, the slow one at SS (0.63 V, 100 °C) and the fast one at FF.
+   * - ``views_check.txt``
+     - The LEF pins compared with the DEF, and the Liberty arcs of a few ports compared with the block's own
+       timing at the same corner.
+
+Each Liberty model is written in a session that loads only its own corner's libraries, because with several
+corners loaded the fast model takes the slow clock-to-output. Each is written from constraints without
+``set_driving_cell``, since a driving cell would be counted into every arc. The models carry the clock latency in
+their arcs.
+
+The models leave the clock uncertainty and the OCV derate of their delay arcs to the chip, while their setup and
+hold arcs hold the block's derates. ``views_check.txt`` times 12 ports of the block alone with no outside delay
+and no uncertainty, at each corner, and compares the model's arcs at zero input slew and a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Arcs (A0 and B0 of run r22)
+     - Model against the block's own timing
+   * - Setup and hold of ``det_llr_data[0]``, ``det_llr_valid``, ``dec_ready``, ``det_ext_ready``,
+       ``apb_pwrite``, ``apb_pwdata[0]``
+     - equal within 0.1 ps at SS and FF
+   * - Clock to output of ``det_llr_ready``, ``det_ext_data[0]``, ``dec_data[0]``, ``dec_valid``,
+       ``apb_prdata[0]``, ``apb_pready``, with the chip's 5% derate applied to the model
+     - 1.8 to 12.4 ps (0.3% to 2.0%) earlier than the block at both corners, most at ``dec_data[0]`` at SS; the
+       check allows 2 ps or 2%
+
+The clock-to-output arcs are therefore up to 2% optimistic for setup at the chip and up to 2% pessimistic for
+hold. The model also leaves out the constraints' exceptions with ``-through`` or ``-to`` (the reset bounds), as the
+model writer warns, so those paths are timed without their bounds at the chip.
+
+The port delays of the SDC views refer to a register clock pin inside the block (``-reference_pin``, the register
+nearest the mean clock arrival), so they serve flat timing of the chip with the netlist and SPEF, where that
+register's arrival is timed through the block's own tree.
+
+Timing through the SRAMs rests on their typical-only views, derated by 10% in place of 5% at every corner, so
+every figure with an SRAM path, in the views as in the records, is an estimate.

@@ -2,14 +2,49 @@ B0 ECO
 ======
 
 B0 is the second revision of ``ldpc_decoder``. It is made by an ECO on the routed database of A0 and ships beside
-it. B0 adopts the raised hold margin and the tighter transition limit of the library group's correlation of A0: a
-hold uncertainty of 10 ps in place of 5 ps, and a max transition of 90 ps in place of 120 ps. The ECO repairs the
-hold ends and the nets that fail these figures on A0's layout. Function, macros, pins and the clock tree topology
-are those of A0.
+it. B0 adopts the raised hold margin and the tighter transition limit of the correlation of A0: a hold uncertainty
+of 10 ps in place of 5 ps, and a max transition of 90 ps in place of 120 ps. The ECO repairs the hold ends and the
+nets that fail these figures on A0's layout. Function, macros, pins and the clock tree are those of A0.
 
-No RTL change is part of B0, so this folder holds no patch. B0 keeps A0's RTL, its synthesized netlist as the
-reference of the equivalence checks, and A0's scripts, so that ``make`` rebuilds A0's database before the ECO runs
-on it.
+No RTL or test change is part of B0, so this folder holds no patch. B0 keeps A0's RTL, testbench and vectors
+(the same ``design.json``), A0's synthesized netlist as the reference of the equivalence checks, and A0's
+scripts, so that ``make`` rebuilds A0's database before the ECO runs on it. The results of each ECO run are
+recorded in ``runs/b0_eco.rst``.
+
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Work
+   * - ``make finish``
+     - Builds A0 from synthesis through fill, GDS and extraction into ``build/ldpc_decoder/final``.
+   * - ``make eco_b0``
+     - Runs the ECO on A0's final database and parasitics into ``build/ldpc_decoder_b0/final``. It depends on
+       A0's finish step, so it rebuilds A0 first when A0's inputs have changed. It is redone when A0's final
+       database or parasitics, the ECO scripts, the shared flow scripts, its hook or either constraint file
+       changes. It clears only its own ``eco_b0`` and ``final`` folders, so B0's sign-off record beside them
+       survives.
+   * - ``make signoff_b0``
+     - Runs the whole sign-off of ``signoff/ldpc_decoder_b0.toml`` into ``build/ldpc_decoder_b0/signoff``. It
+       builds nothing, so it must follow ``make eco_b0``. It is skipped while its inputs equal those of its last
+       run that ended in ``SIGNOFF PASS``, and it adds its wall time and peak memory to
+       ``build/ldpc_decoder_b0/signoff_runs.tsv``.
+
+A0 and then B0 are therefore rebuilt and signed off by::
+
+    make finish
+    make eco_b0
+    make signoff_b0
+
+``make signoff`` builds both revisions and runs both whole sign-off runs one after the other, with the project's
+own checks of each (clock insertion, SLVT share and hold-buffer area, scan shift and four-state reset, the last
+two as ``make scan_shift_b0`` and ``make reset_x_b0`` for B0). A whole run of either revision needs the machine to
+itself.
 
 
 Constraints
@@ -33,50 +68,63 @@ variable ``::REVISION`` or, failing that, the environment variable ``REVISION``.
      - 90 ps
 
 Every other figure, the setup uncertainty of 21 ps and the port budgets included, is the same in both revisions.
-A0's own hold and slew repair keeps a margin toward these figures (about 5 ps over the hold uncertainty and a
-slew target of about 100 ps), so that the ECO touches few cells.
+A0's own hold and slew repair keeps a margin toward these figures (5 ps over the hold uncertainty and a slew
+margin of 17%, about 100 ps), so that the ECO touches few cells.
 
 
 Procedure
 ---------
 
-The stage ``eco_b0`` runs ``flow/eco_b0.tcl`` after ``finish``. It reads A0's final database
-(``build/ldpc_decoder/final/ldpc_decoder.odb``) and A0's extracted parasitics of the slow and fast corners, with
-the B0 constraints at both corners. It then works in rounds, at most three:
+The stage ``eco_b0`` runs ``flow/eco_b0.tcl`` with the procedures of ``flow/eco_procs.tcl``. It reads A0's final
+database (``build/ldpc_decoder/final/ldpc_decoder.odb``) and A0's extracted parasitics of the slow and fast
+corners, with the B0 functional constraints at both corners and ``scan_en`` left free, as in A0's finish step.
+During the rounds the SRAM clock pins take 10 ps more hold uncertainty, so that the ends at the SRAMs are held
+10 ps above the B0 limit, because sign-off read hold into a sign macro 8.5 ps below the ECO's reading on B0 of
+run r18. The fill is removed, and the ECO then works in rounds, at most five:
 
-1. Incremental global routing is opened, and slew, capacitance and fanout are repaired to 5% inside the limits.
-2. Hold is repaired to 2 ps over the B0 uncertainty, only at the ends that miss it.
-3. Setup is repaired only if the repairs above made the worst slack worse than A0's, and then only up to A0's
-   worst slack, so that ends which A0 already missed draw no new cells.
-4. Every cell that the round did not add or resize is locked during legalization, so only new and resized
-   cells move.
-5. The wires of every net whose pins changed are removed, the global routes are updated and the design is routed
-   in detail, then extracted at both corners.
+1. Incremental global routing is opened, and a BUFx4 is put beside the pin of every port that reaches logic
+   with no buffer.
+2. Slew, capacitance and fanout are repaired, slew to 5% inside its limit, once with ``test_mode`` held at 0 and
+   once with it free.
+3. Hold is repaired to 2 ps over the uncertainty, only at the ends that miss it.
+4. Setup is repaired only if the worst slack is negative, and then to zero slack.
+5. Every cell that the round did not add or resize is locked during legalization, so only new and resized
+   cells move. The changes against A0 are then counted against the bars below.
+6. The wires of every net whose pins changed are removed, and from the second round also those of the nets that
+   the router's report of the round before names. The global routes are updated, the design is routed in detail
+   and extracted at both corners.
 
-A round follows only while hold fails at a corner or a data net is over the transition limit on the extracted
-wires. New buffers in the congested top of the lane band can take long detours in detailed routing, which the
-next round repairs on their real parasitics. A later round also reroutes the nets that the router's report of
-the last round names. Fill goes back in after the last round, the supplies are connected again, and the final
-views are written as A0's finish stage writes them (the GDS is merged by the same script, with the SRAMs as
-empty abstracts).
+Another round follows while, on the extracted wires, setup or hold fails at a corner, a data pin is over the
+transition limit, any pin is over it with ``test_mode`` free, or a port is bare. The count with ``test_mode`` free
+includes clock pins, so a clock pin of A0's tree over 90 ps makes the ECO run all five rounds. On B0 of A0 run r22
+that pin was the only miss left after the first round, and rounds 3 to 5 changed nothing. New buffers in the congested top of the lane band can take long detours in detailed
+routing, which the next round repairs on their real parasitics.
+
+After the last round the fill goes back in, the supplies are connected again, and the database, DEF and netlist
+are written. The netlist is written after the fill and lists the filler cells. The GDS is merged by the same
+script as A0's, with the SRAMs as empty abstracts. The extra hold uncertainty of the SRAM clock pins is taken off,
+and the final layout is extracted and timed at both corners.
 
 Settings that only the place-and-route tool takes stand in ``tools/hooks/eco_b0.tcl``: logic keeps its form (no
-pin swaps, rebuilt cones or copied registers), hold repair pads only the ends that fail, and repairs move no cell
-that they do not change.
+pin swaps, rebuilt cones or copied registers and clock gates), hold repair pads only the ends that fail, repairs
+move no cell that they do not change, and extraction keeps the parasitics of a net where the router has left a
+short, which stays counted among the router's violations.
 
 Slew on a clock net is not repaired, because the clock tree is frozen. A clock pin that is over 90 ps in A0 stays
 so in B0 and can only be mended in A0's clock tree.
 
 
-Bars
-----
+Frozen design and bars
+----------------------
 
-The script counts the changes after each legalization, before the round is routed, and again at the end. It
-stops with an error when they exceed the change bar or add a register or clock gate.
+The sign-off configuration ``signoff/ldpc_decoder_b0.toml`` includes the locked limits, states the B0 transition
+limit and hold uncertainty, and runs both modes with ``REVISION`` set to B0. Its ``[frozen]`` table compares the B0
+layout with A0's final DEF (``build/ldpc_decoder/final/ldpc_decoder.def``) and keeps ports, logic, clock tree,
+pins, pin order and outline as in A0. Its goal ``eco_changed_pct`` holds the share of changed cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 44 20 36
 
    * - Bar
      - Limit
@@ -99,11 +147,13 @@ stops with an error when they exceed the change bar or add a register or clock g
    * - Hold buffer area over cell area
      - under 7%
      - ``scripts/check_cells.py``
+   * - Clock insertion and skew
+     - 380 ps, 60 ps
+     - ``scripts/check_clock.py``
 
-A resized cell that also moved counts twice, as in the sign-off goal. The sign-off configuration is
-``signoff/ldpc_decoder_b0.toml``. It includes the locked limits, states the B0 transition limit and hold
-uncertainty, runs both modes with ``REVISION`` set to B0, and compares the B0 layout with A0's final DEF under its
-``[frozen]`` table.
+The script counts the changes after each legalization, before the round is routed, and again at the end. It
+stops with an error when they exceed 3% or add a register or clock gate. A resized cell that also moved counts
+twice, as in the sign-off goal.
 
 
 Outputs
@@ -120,10 +170,13 @@ Outputs
    * - ``build/ldpc_decoder_b0/final/ldpc_decoder_{slow,fast}.spef``
      - extracted parasitics of each corner
    * - ``eco.txt``
-     - cells added, resized, moved and removed, their share, rounds, and the timing of each corner before and after
+     - cells added, resized, moved and removed, their share, registers and clock gates, rounds, nets rewired,
+       router violations, and the timing of each corner before and after
    * - ``cells_added.txt``, ``cells_resized.txt``, ``cells_moved.txt``
      - the names of the changed cells
-   * - ``timing.txt``, ``setup_*.rpt``, ``hold_*.rpt``, ``limits.rpt``, ``clock_arrivals.tsv``, ``drc.rpt``
-     - as in A0's route and finish stages
+   * - ``timing.txt``, ``setup_*.rpt``, ``hold_*.rpt``, ``limits.rpt``, ``limits_test_mode_free.rpt``,
+       ``clock_arrivals.tsv``, ``drc.rpt``, ``congestion.rpt``
+     - as in A0's route and finish stages, and the slew report with ``test_mode`` free
 
-The reports are written to the stage's report folder.
+The reports are written to ``build/ldpc_decoder_b0/eco_b0/reports`` and the log to
+``build/ldpc_decoder_b0/eco_b0/eco_b0.log``.
