@@ -327,7 +327,7 @@ limit must leave room for both.
      - third whole sign-off run of A0 r19
    * - Power and drop of B0
      - not measured
-     - B0 has had no whole sign-off run
+     - B0 has had no whole sign-off run to a verdict
 
 The SRAMs enter the power only as their Liberty views and the configuration's 3 mW a macro give it. The activity
 comes from a simulation without cell delays, so glitch power is left out.
@@ -446,12 +446,13 @@ step's own reading after fill, at the revision's own limits unless marked.
    * - Data pins over 90 ps, slow corner
      - 232
      - 0
-   * - Clock pins over 90 ps
-     - 1
-     - 1 (91.1 ps at ``clkbuf_3_6__f__045719_/A``)
+   * - Clock pins over 90 ps, slow corner
+     - 1 (flow)
+     - 1 in the ECO's reading (91.1 ps at ``clkbuf_3_6__f__045719_/A``), 3 in sign-off's (up to 95.0 ps)
    * - Whole sign-off run
      - pass, setup +4.7 ps, hold +6.0 ps
-     - not run
+     - no verdict (memory); frozen passes, electrical fails on three clock pins of A0's tree over 90 ps (up to
+       95.0 ps at the slow corner)
    * - SLVT share, hold-buffer area
      - 14.6%, 1.86%
      - 14.69%, 1.86%
@@ -465,8 +466,9 @@ step's own reading after fill, at the revision's own limits unless marked.
 The ECO may add, resize or move at most 3% of the placed cells and add no register or clock gate. Sign-off's
 frozen check holds B0's ports, logic, clock tree, pins, pin order and outline to A0's final DEF. The clock pin
 over 90 ps belongs to A0's tree, which the ECO may not change, so it can only be mended in A0 (listed in
-``signoff/pending``). B0's setup slack of +1.6 ps and hold slack of +2.2 ps are the ECO's own readings, since
-sign-off has not read this B0.
+``signoff/pending``). Sign-off reads three such pins (95.0, 92.9 and 90.1 ps), where the ECO reads one. B0's setup
+slack of +1.6 ps and hold slack of +2.2 ps are the ECO's own readings, since sign-off's timing of B0 at the fast
+corner had not been read when these notes were written (``runs/signoff_b0_first.rst``).
 
 
 Hand-off views

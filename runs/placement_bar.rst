@@ -132,8 +132,14 @@ pins of A0's tree over B0's limit of 90 ps, which the ECO may not mend:
 
 The placement moves the registers, and with them the leaves of the tree, whose routed slew the tree builder does
 not bound (it holds 65 ps on its estimates). So E1 alone would turn one clock-pin miss of B0 into fifteen. It is not
-taken into the flow: the next layout run needs it together with a bound on the routed slew of A0's clock pins, such
-as sizing the drivers of the clock nets that read over 80 ps after routing.
+taken into the flow: the next layout run needs it together with a bound on the routed slew of A0's clock pins.
+
+A third start (E3) added that bound by sizing to the routing step of E1: each repair round on the routed wires
+counted the clock pins over 85 ps at the slow corner and took the driver of each such net one buffer size up. The
+first round found 40 pins over 85 ps, all on three nets of the gated clock ``_045603_``, and each of the three
+drivers (``clkbuf_3_1__f__045603_``, ``clkbuf_3_2__f__045603_``, ``clkbuf_3_4__f__045603_``) is already a
+``BUFx24_ASAP7_75t_SL``, the largest buffer. The slew lies in the wires of those nets, so sizing cannot mend it; the
+tree needs smaller leaf clusters or more buffers at that level. E3 was stopped after routing and is not in the flow.
 
 Not done
 --------

@@ -200,3 +200,13 @@ paths, the causes and the fixes.
      - 0
      - 103,106
      - a0_fourth_pass.rst
+   * - E1
+     - r22's, delay cells barred from placement repair (experiment)
+     - finish, B0 ECO
+     - +14.9 placed, +4.3 after fill
+     - 0.000 after fill
+     - +6.6 after fill
+     - 404
+     - 0
+     - 103,696
+     - placement_bar.rst
