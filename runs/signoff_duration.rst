@@ -272,3 +272,28 @@ run. A pass stamp copied by hand from the current stamp stood for a passing whol
 Not checked: no whole run was made, so neither the skip after a real ``SIGNOFF PASS`` nor the time and memory
 figures of a whole run have been seen, and every gain above is an estimate. Logs that stay empty (the compile
 steps, the yosys reads) give a start and no end.
+
+Whole runs on r22
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Revision
+     - Wall time
+     - Peak (largest process)
+     - Record
+   * - A0, ``-j 8``
+     - 4 h 0 min
+     - 39.4 GB
+     - ``runs/signoff_a0_fourth.rst``, ``SIGNOFF PASS``
+   * - B0, ``-j 4``
+     - killed after 39 min
+     - 42.4 GB, the run's own process
+     - ``runs/signoff_b0_first.rst``, no verdict
+
+B0's own process grows past A0's because its frozen check reads A0's final layout beside B0's. On this machine of
+47 GB a whole run of B0 therefore needs fewer instances in the layout, and the fill is the share that the flow
+can cut (1.89 million of 2.12 million instances). On this machine the flow takes 13 minutes from the RTL to A0's
+GDS and the B0 ECO 5 more, so the two whole runs are nearly all of a clean ``make signoff``.
