@@ -92,7 +92,22 @@ A0's tree over B0's limit:
 The ECO's own reading gave 91.1 ps at the first of them and passed the other two, so sign-off reads these pins 2
 to 4 ps slower than the flow. B0's electrical check fails on them, and ``signoff/pending`` lists it
 (``ldpc_decoder-b0:electrical``). The frozen check confirms that the ECO kept A0's ports, logic, clock tree, pins,
-pin order and outline. The sessions at the fast corner, which read hold into the sign macros, had not run yet.
+pin order and outline.
+
+The session of the shift mode at the fast corner then read hold with B0's uncertainty of 10 ps, the first
+sign-off reading of B0's hold since r18. Its worst ends are positive, an SRAM among them, and no pin is over 90 ps:
+
+.. code-block:: text
+
+   +3.0 ps  u_lanes.g_lane[113].u_lane.old_set[2]$_DFF_P_
+   +3.1 ps  u_lanes.g_lane[122].u_lane.old_set[14]$_DFF_P_
+   +3.2 ps  u_lanes.g_lane[123].u_lane.old_set[12]$_DFF_P_
+   +3.2 ps  u_operand.g_parity[0].g_quarter[3].u_sram.u_macro
+   max_slew.rpt: no pin over the limit
+
+On r18 sign-off had read -4.0 ps into sign macro 4 in both modes. The session of the functional mode at the fast
+corner, the check items and the run's verdict had not come when this record was written, so B0's slack and
+electrical checks have no verdict of their own.
 
 B0's own checks on the same layout: the ECO's reading (setup +1.6 ps at SS, hold +2.2 ps at FF with 10 ps of
 uncertainty, no data pin over 90 ps, one clock pin of A0's tree at 91.1 ps), ``make scan_shift_b0`` and ``make
