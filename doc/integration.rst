@@ -467,9 +467,9 @@ The ECO may add, resize or move at most 3% of the placed cells and add no regist
 frozen check holds B0's ports, logic, clock tree, pins, pin order and outline to A0's final DEF. The clock pin
 over 90 ps belongs to A0's tree, which the ECO may not change, so it can only be mended in A0 (listed in
 ``signoff/pending``). Sign-off reads three such pins (95.0, 92.9 and 90.1 ps), where the ECO reads one. B0's setup
-slack of +1.6 ps and hold slack of +2.2 ps are the ECO's own readings. Sign-off's session of the shift mode at the
-fast corner reads a worst hold slack of +3.0 ps, +3.2 ps into an operand SRAM; its functional mode at the fast
-corner had not been read when these notes were written (``runs/signoff_b0_first.rst``).
+slack of +1.6 ps and hold slack of +2.2 ps are the ECO's own readings. Sign-off's timing sessions of B0 read a worst
+setup slack of +4.5 ps at the slow corner and a worst hold slack of +3.0 ps at the fast corner, +3.2 ps into an
+operand SRAM (``runs/signoff_b0_first.rst``).
 
 
 Hand-off views

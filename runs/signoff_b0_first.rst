@@ -105,9 +105,13 @@ sign-off reading of B0's hold since r18. Its worst ends are positive, an SRAM am
    +3.2 ps  u_operand.g_parity[0].g_quarter[3].u_sram.u_macro
    max_slew.rpt: no pin over the limit
 
-On r18 sign-off had read -4.0 ps into sign macro 4 in both modes. The session of the functional mode at the fast
-corner, the check items and the run's verdict had not come when this record was written, so B0's slack and
-electrical checks have no verdict of their own.
+The session of the functional mode at the fast corner read the same ends with the same slacks, with no setup
+miss and no pin over 90 ps, and the one at the slow corner a worst setup slack of +4.5 ps
+(``u_gather.beat_data[162]``). On r18 sign-off had read -4.0 ps into sign macro 4 in both modes; the 10 ps margin
+that the ECO now keeps on the SRAM inputs leaves +3.2 ps there. The shift mode's session at the typical corner,
+the check items and the run's verdict had not come when this record was written, so B0's slack and electrical
+checks have no verdict of their own. From the reports, slack would pass and electrical fail on the three clock
+pins above.
 
 B0's own checks on the same layout: the ECO's reading (setup +1.6 ps at SS, hold +2.2 ps at FF with 10 ps of
 uncertainty, no data pin over 90 ps, one clock pin of A0's tree at 91.1 ps), ``make scan_shift_b0`` and ``make
