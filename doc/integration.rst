@@ -451,8 +451,8 @@ step's own reading after fill, at the revision's own limits unless marked.
      - 1 in the ECO's reading (91.1 ps at ``clkbuf_3_6__f__045719_/A``), 3 in sign-off's (up to 95.0 ps)
    * - Whole sign-off run
      - pass, setup +4.7 ps, hold +6.0 ps
-     - no verdict (memory); frozen passes, electrical fails on three clock pins of A0's tree over 90 ps (up to
-       95.0 ps at the slow corner)
+     - no verdict (memory); in a run of B0's added checks frozen and slack pass, electrical fails on three clock
+       pins of A0's tree over 90 ps (up to 95.0 ps at the slow corner)
    * - SLVT share, hold-buffer area
      - 14.6%, 1.86%
      - 14.69%, 1.86%

@@ -105,13 +105,26 @@ sign-off reading of B0's hold since r18. Its worst ends are positive, an SRAM am
    +3.2 ps  u_operand.g_parity[0].g_quarter[3].u_sram.u_macro
    max_slew.rpt: no pin over the limit
 
-The session of the functional mode at the fast corner read the same ends with the same slacks, with no setup
-miss and no pin over 90 ps, and the one at the slow corner a worst setup slack of +4.5 ps
-(``u_gather.beat_data[162]``). On r18 sign-off had read -4.0 ps into sign macro 4 in both modes; the 10 ps margin
-that the ECO now keeps on the SRAM inputs leaves +3.2 ps there. The shift mode's session at the typical corner,
-the check items and the run's verdict had not come when this record was written, so B0's slack and electrical
-checks have no verdict of their own. From the reports, slack would pass and electrical fail on the three clock
-pins above.
+The session of the functional mode at the fast corner read the same ends with the same slacks. The run ended at
+15:20 after 2 h 41 min, its largest process at 13.2 GB, with ``SIGNOFF FAIL``:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 1595 s
+   FAIL  electrical   11 of 13 items passed, 9665 s
+           fail slew/func/SS: 3 pins over; worst clkbuf_3_6__f__045719_/A 0.09502 ns (at most 0.09), clkbuf_3_8__f__045719_/A 0.09291 ns (at most 0.09)
+           fail slew/shift/SS: 3 pins over; worst clkbuf_3_6__f__045719_/A 0.09502 ns (at most 0.09), clkbuf_3_8__f__045719_/A 0.09291 ns (at most 0.09)
+   PASS  slack        45 of 45 items passed, 9674 s
+   ERROR goals        0 of 3 items passed, 0 s
+           error eco_changed_pct: this run measured no figure placed_cells; ...
+   figures: period_ns=0.714 setup_slack_ns=0.004516 hold_slack_ns=0.002951
+
+Slack passes in both modes at every corner with B0's 10 ps of hold uncertainty: +4.5 ps of setup and +3.0 ps of
+hold, +3.2 ps into an operand SRAM, where r18 had read -4.0 ps into a sign macro. Electrical fails only on the
+three clock pins of A0's tree, in both modes at the slow corner, which ``signoff/pending`` lists
+(``ldpc_decoder-b0:electrical``). The goals ended in ``ERROR`` because the checks that measure their figures
+(bench, size, placement) were left out of this run; the frozen check's own figures give 311 cells added, 360
+resized and 1 moved, 0.29% of the 230,868 placed cells against the goal of 3%, which only a whole run judges.
 
 B0's own checks on the same layout: the ECO's reading (setup +1.6 ps at SS, hold +2.2 ps at FF with 10 ps of
 uncertainty, no data pin over 90 ps, one clock pin of A0's tree at 91.1 ps), ``make scan_shift_b0`` and ``make
