@@ -495,8 +495,8 @@ built and checked (``views_check.txt``: ``VIEWS PASS`` on both).
      - Abstract with the outline, the signal pins on M4 and M5, the ``VDD`` and ``VSS`` straps on M8 and M9 as
        pins, and an obstruction over the whole outline on each of M1 to M7. M8 and M9 carry no obstruction.
    * - ``ldpc_decoder.v``
-     - Final netlist with the scan chains, the SRAMs as instances of the kit's ``fakeram`` cells. A0's is written
-       before fill, B0's after it and lists the filler cells.
+     - Final netlist with the scan chains, the SRAMs as instances of the kit's ``fakeram`` cells. The fill and
+       decap cells are left out of it.
    * - ``ldpc_decoder_slow.spef``, ``ldpc_decoder_fast.spef``
      - Parasitics extracted from the final layout. The kit's extraction rules hold one model, so both files come
        from it.

@@ -80,7 +80,7 @@ database (``build/ldpc_decoder/final/ldpc_decoder.odb``) and A0's extracted para
 corners, with the B0 functional constraints at both corners and ``scan_en`` left free, as in A0's finish step.
 During the rounds the SRAM clock pins take 10 ps more hold uncertainty, so that the ends at the SRAMs are held
 10 ps above the B0 limit, because sign-off read hold into a sign macro 8.5 ps below the ECO's reading on B0 of
-run r18. The fill is removed, and the ECO then works in rounds, at most five:
+run r18. The ECO works in rounds, at most five:
 
 1. Incremental global routing is opened, and a BUFx4 is put beside the pin of every port that reaches logic
    with no buffer.
@@ -100,8 +100,9 @@ includes clock pins, so a clock pin of A0's tree over 90 ps makes the ECO run al
 that pin was the only miss left after the first round, and rounds 3 to 5 changed nothing. New buffers in the congested top of the lane band can take long detours in detailed
 routing, which the next round repairs on their real parasitics.
 
-After the last round the fill goes back in, the supplies are connected again, and the database, DEF and netlist
-are written. The netlist is written after the fill and lists the filler cells. The GDS is merged by the same
+Each round takes out the fill and decap cells before its repairs and fills the rows again, decap cells first,
+ahead of its detailed routing, as A0's routing step does, so that the router sees their M1 shapes. After the last
+round the database, DEF and netlist are written, the netlist without the fill and decap cells. The GDS is merged by the same
 script as A0's, with the SRAMs as empty abstracts. The extra hold uncertainty of the SRAM clock pins is taken off,
 and the final layout is extracted and timed at both corners.
 

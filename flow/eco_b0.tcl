@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] port_repairs.tcl]
+source [file join [file dirname [info script]] fill.tcl]
 
 # B0 constraints: hold uncertainty 10 ps and max transition 90 ps
 set ::REVISION B0
@@ -70,10 +71,10 @@ puts "hold at the SRAMs with the margin: [format %.1f [sta::worst_slack -min]] p
 # 100 to 200 ps of slew once routed. A later round also reroutes the nets that the router's
 # report names, which the last round's route may have crowded. With the port buffers, three rounds
 # ended at -8.6 ps on a posterior write-data path that the third round's routes had lengthened.
-remove_fillers
 set rounds 5
 set nets [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
+  remove_fillers
   set round_start [placed_cells $block]
 
   # repair on the global routes
@@ -138,7 +139,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set nets [dict merge $nets $round_nets]
   puts "round $round: [dict size $round_nets] nets rewired, $destroyed of them still had wires"
 
-  # route
+  # fill, as in the routing step, then route
+  filler_placement $fill_masters
+  global_connect
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
   detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
   set violations [router_violations $reports/drc.rpt]
@@ -167,16 +170,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
-# fill, as in the finish step
-filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-global_connect
 check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 write_db $final/$name.odb
 write_def $final/$name.def
-write_verilog $final/$name.v
+write_verilog -remove_cells $fill_masters $final/$name.v
 
 # GDS in KLayout, with the SRAMs as empty abstracts, as in the finish step
 set platform_dir $::env(PLATFORM_DIR)

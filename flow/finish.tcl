@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] read_libraries.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 source [file join [file dirname [info script]] port_repairs.tcl]
+source [file join [file dirname [info script]] fill.tcl]
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -19,13 +20,11 @@ if {[info exists ::env(TOOL_HOOKS)]} {
   source $::env(TOOL_HOOKS)/finish.tcl
 }
 
-# netlist, before the fillers, which have no logic
-write_verilog $final/$name.v
+# netlist without the fill, which has no logic
+write_verilog -remove_cells $fill_masters $final/$name.v
 
-# fill, of each threshold voltage so that every gap continues its neighbours' implant
-# Only the plain fillers go in after routing: their metal is the rails alone, while the decap
-# cells carry M1 shapes that the router has not seen.
-filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+# The routing step has filled the rows, so this finds a gap only where a cell has moved since.
+filler_placement $fill_masters
 global_connect
 
 # final checks

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] port_repairs.tcl]
+source [file join [file dirname [info script]] fill.tcl]
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -122,7 +123,9 @@ if {[check_antennas -report_file $reports/antenna.rpt] > 0} {
   repair_antennas
 }
 
-# detailed route
+# fill, then detailed route
+filler_placement $fill_masters
+global_connect
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 set violations 0
 if {[file exists $reports/drc.rpt]} {
@@ -160,6 +163,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
 
+  remove_fillers
   set round_start [placed_cells $block]
   global_route -start_incremental
   buffer_bare_ports $block
@@ -206,6 +210,8 @@ for {set round 1} {$round <= 2} {incr round} {
   puts [format "routed, round %d: %d added, %d resized, %d moved; %d nets routed again" $round \
     [llength [dict get $round_changes added]] [llength [dict get $round_changes resized]] \
     [llength [dict get $round_changes moved]] [dict size $round_nets]]
+  filler_placement $fill_masters
+  global_connect
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
   detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
   set violations [router_violations $reports/drc.rpt]
@@ -214,7 +220,7 @@ puts "detailed route after repair: $violations violations"
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
-write_verilog $::env(OUT).v
+write_verilog -remove_cells $fill_masters $::env(OUT).v
 
 # timing on the extracted wires
 # The extracted parasitics reach timing only once read back, one file a corner; without that this
