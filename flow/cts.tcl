@@ -229,9 +229,10 @@ foreach gate $gates {
 # SLVT tree buffers: with LVT the tree under the tap took about 260 ps in seven levels, which with
 # the trunk put the latest sink 60 ps over the 380 ps insertion limit
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-# Clock pins within 80 ps at the slow corner, so that B0, which keeps this tree, meets its 90 ps. With the
-# libraries' limit alone, leaf buffers' inputs reached 103.5 ps on the tree's estimates.
-set_max_transition 80 -clock_path [get_clocks clk]
+# Clock pins within 70 ps at the slow corner on the tree's estimates, so that B0, which keeps this tree,
+# meets its 90 ps once routed. With the libraries' limit alone, leaf buffers' inputs reached 103.5 ps
+# on the estimates, and with 80 ps, routed, sign-off read up to 95.0 ps on run r22.
+set_max_transition 70 -clock_path [get_clocks clk]
 clock_tree_synthesis -clk_nets [join [concat $gated_nets apb_clk] " "] -buf_list $tree_buffers \
   -root_buf $trunk_master -sink_clustering_enable -balance_levels {*}$tree_options
 clock_tree_synthesis -clk_nets [$tap_net getName] -buf_list $tree_buffers \

@@ -100,3 +100,24 @@ proc router_violations {report} {
   }
   return $count
 }
+
+# cells that drive a clock pin over a slew at one corner
+proc clock_pin_drivers {limit corner} {
+  set block [ord::get_db_block]
+  set_max_transition $limit [current_design]
+  with_output_to_variable slews {report_check_types -max_slew -violators -corner $corner}
+  set_max_transition $::max_transition [current_design]
+  set drivers [dict create]
+  foreach {-> pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slews] {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}

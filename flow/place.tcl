@@ -75,6 +75,12 @@ if {$members < 130} {
   error "the output port region holds $members registers, expected 130"
 }
 
+# The kit's HB cells are hold buffers, slow on purpose, and timing-driven placement and setup
+# repair took them as plain buffers: run r22 placed 5,514 of them and missed the placement bar by
+# 31 ps on a path through one at 172 ps of slew. Hold repair after the clock tree reads the
+# libraries afresh and keeps them.
+set_dont_use [get_lib_cells HB*]
+
 # global placement, then scan chains by location
 global_placement -timing_driven -routability_driven -density 0.55
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -141,6 +141,11 @@ puts "detailed route: $violations violations"
 # fault on a jog of the trunk, none of which the global routes showed. Each round repairs on the
 # extracted wires with every unchanged cell locked, and routes the changed and faulty nets again.
 # A second round runs only for what the first left.
+# B0 keeps this clock tree and allows 90 ps at its pins. The tree's estimates bound them at 70 ps, but
+# routed, a BUFx8 of the SRAM branch that drives 150 um read 94.0 ps (trial of run r23), so a driver
+# of a clock pin over 85 ps at the slow corner takes the next size.
+set clock_slew 85.0
+set clock_sizes [lmap size {4 6f 8 12f 16f 24} {format BUFx%s_ASAP7_75t_SL $size}]
 for {set round 1} {$round <= 2} {incr round} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$extract_options
   foreach corner $corners {
@@ -151,8 +156,9 @@ for {set round 1} {$round <= 2} {incr round} {
   set figures [timing_figures $corners]
   set bare [llength [bare_ports $block]]
   set free_slews [test_mode_slews $corners]
-  puts "routed, round $round: $violations router violations, $figures, $bare bare ports, $free_slews pins over the slew limit with test_mode free"
-  set misses [expr {$violations + $bare + $free_slews}]
+  set clock_drivers [clock_pin_drivers $clock_slew slow]
+  puts "routed, round $round: $violations router violations, $figures, $bare bare ports, $free_slews pins over the slew limit with test_mode free, [llength $clock_drivers] clock drivers over $clock_slew ps"
+  set misses [expr {$violations + $bare + $free_slews + [llength $clock_drivers]}]
   dict for {corner values} $figures {
     if {[dict get $values setup_slack_ps] < 0 || [dict get $values hold_slack_ps] < 0 ||
         [dict get $values data_pins_over_slew] + [dict get $values clock_pins_over_slew] > 0} {
@@ -166,6 +172,12 @@ for {set round 1} {$round <= 2} {incr round} {
   remove_fillers
   set round_start [placed_cells $block]
   global_route -start_incremental
+  foreach inst $clock_drivers {
+    set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+    if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+      replace_cell [$inst getName] [lindex $clock_sizes $size+1]
+    }
+  }
   buffer_bare_ports $block
   repair_slews 17
   if {[sta::worst_slack -max] < 0.0} {
@@ -241,4 +253,5 @@ report_tns -min
 write_timing_summary $reports/timing.txt
 set file [open $reports/timing.txt a]
 puts $file "router_violations $violations"
+puts $file "clock_drivers_over_${clock_slew}ps [llength [clock_pin_drivers $clock_slew slow]]"
 close $file
