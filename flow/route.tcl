@@ -142,9 +142,10 @@ puts "detailed route: $violations violations"
 # extracted wires with every unchanged cell locked, and routes the changed and faulty nets again.
 # A second round runs only for what the first left.
 # B0 keeps this clock tree and allows 90 ps at its pins. The tree's estimates bound them at 70 ps, but
-# routed, a BUFx8 of the SRAM branch that drives 150 um read 94.0 ps (trial of run r23), so a driver
-# of a clock pin over 85 ps at the slow corner takes the next size.
-set clock_slew 85.0
+# routed, a BUFx8 of the SRAM branch that drives 150 um read 94.0 ps (first trial of run r23), so a
+# driver of a clock pin over 80 ps at the slow corner takes the next size. Sign-off read B0's clock pins
+# of run r22 up to 3.9 ps above the flow's own reading, and the 80 ps leave room for that.
+set clock_slew 80.0
 set clock_sizes [lmap size {4 6f 8 12f 16f 24} {format BUFx%s_ASAP7_75t_SL $size}]
 for {set round 1} {$round <= 2} {incr round} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$extract_options
