@@ -141,6 +141,15 @@ drivers (``clkbuf_3_1__f__045603_``, ``clkbuf_3_2__f__045603_``, ``clkbuf_3_4__f
 ``BUFx24_ASAP7_75t_SL``, the largest buffer. The slew lies in the wires of those nets, so sizing cannot mend it; the
 tree needs smaller leaf clusters or more buffers at that level. E3 was stopped after routing and is not in the flow.
 
+Taken in run r23
+----------------
+
+Run r23 takes E1 with two further changes (``runs/a0_fifth_pass.rst``): the tree aims its pins at 70 ps on its
+estimates instead of 80, which gives the wide gated trees more buffers, and each routing round sizes up a tree
+buffer that drives a clock pin over 80 ps once routed. Its placement reads +14.9 ps, as in E1. Routed, one clock
+pin reads over 80 ps (81.7 ps, behind a BUFx24 of ``_045603_``) and none over 85 ps, and B0's ECO of it leaves no
+clock pin over 90 ps in its own reading.
+
 Not done
 --------
 

@@ -210,3 +210,13 @@ paths, the causes and the fixes.
      - 0
      - 103,696
      - placement_bar.rst
+   * - r23
+     - same, HB cells barred from placement repair
+     - finish, GDS, B0
+     - +14.9 placed, +14.3 after fill
+     - 0.000 after fill
+     - +9.2 after fill
+     - 24
+     - 0
+     - 102,718
+     - a0_fifth_pass.rst
