@@ -137,7 +137,9 @@ views: $(VIEWS_a0)/views_check.txt $(VIEWS_b0)/views_check.txt
 # sign-off of both revisions, one whole run at a time, with the own checks of the targets that the
 # sign-off command does not measure
 SIGNOFF_B0 := signoff/$(DESIGN_NAME)_b0.toml
-SIGNOFF_CORES ?= 8
+# Four jobs at a time: at eight, the rtl check's proof (25.5 GB) was killed for memory beside the gate-level
+# bench builds, on run r23.
+SIGNOFF_CORES ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_VERSION = $(shell signoff --version)
 KIT_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
