@@ -1,5 +1,8 @@
 include = "signoff/ldpc_decoder.limits.toml"
 design = "design.json"
+# Time-outs are tripled. The rtl check's read of this RTL writes 3.6 GB of netlist and ran past its
+# 15 minutes in a whole run of r23 with four jobs beside it.
+patience = 3
 
 [files]
 synth = "build/ldpc_decoder/synth/ldpc_decoder.v"
