@@ -3,7 +3,7 @@ Kayagum-LDPC integration notes
 
 ``ldpc_decoder`` is delivered as a hard macro of 513.216 x 341.28 um (175,150 um²) with 46 SRAM macros inside,
 signal routing on M1 to M7 and supply pins on M8 and M9. Its ports and registers are specified in the
-*Kayagum-LDPC interface*. Two revisions are handed off. A0 is layout run r22, and B0 is an ECO of A0's routed
+*Kayagum-LDPC interface*. Two revisions are handed off. A0 is layout run r23, and B0 is an ECO of A0's routed
 database of that run. They share the outline, the pins, the macros and the clock tree, while their timing views
 differ. Every measured figure below names the run it comes from. Figures that rest on a path through an SRAM use
 the kit's typical-only SRAM views and are estimates.
@@ -40,7 +40,10 @@ Clock latency
 The chip's clock tree must deliver ``clk`` to the detector's and consumer's registers at the time at which the
 block's tree delivers it to the block's own registers. The block's tree runs from the ``clk`` pin on the south
 edge to every ``clk`` sink, SRAM clock pins included. The figures below are those of the routed and extracted tree
-of A0 run r22, timed without the OCV derates (``make clock_segments`` on the finish step). The earliest sink is
+of A0 run r22, timed without the OCV derates (``make clock_segments`` on the finish step). On r23 the latest sink
+is 479.5 ps at SS and 315.2 ps at FF, with a skew of 53.8 and 45.5 ps, each sink taken at the midpoint of its early
+and late arrival with the derates (``scripts/check_clock.py``, 481.1 ps at SS on r22). Its segments have not been
+measured yet. The earliest sink is
 the latest less the skew, since the records give the latest sink and the skew.
 
 .. list-table::
@@ -388,7 +391,7 @@ gated by ``test_mode``.
      -
      - 35,998
 
-The lengths are those of the stitch report of A0 run r22 (``place/reports/scan_chains.tsv``), which the trace
+The lengths are those of the stitch report of A0 run r22 (``place/reports/scan_chains.tsv``, the same file in r23), which the trace
 of the final netlist of run r20 gave too. The 32 chains pass the scan shift simulation at these lengths on A0 and
 B0 (``make scan_shift``, ``make scan_shift_b0``), and B0 keeps A0's chains. A load of the
 longest chain takes 1,158 cycles, 11.58 us at 10 ns.
@@ -411,7 +414,7 @@ section Port timing.
 A0 and B0
 ---------
 
-B0 is an ECO of A0's routed database of run r22 under a raised hold margin and a tighter transition limit. The
+B0 is an ECO of A0's routed database of run r23 under a raised hold margin and a tighter transition limit. The
 *B0 ECO* notes (``eco/README.rst``) describe it, and ``runs/b0_eco.rst`` records its run. Flow figures are each
 step's own reading after fill, at the revision's own limits unless marked.
 
@@ -420,8 +423,8 @@ step's own reading after fill, at the revision's own limits unless marked.
    :widths: 40 30 30
 
    * - Figure
-     - A0 (run r22)
-     - B0 (ECO of A0 r22)
+     - A0 (run r23)
+     - B0 (ECO of A0 r23)
    * - Hold uncertainty, every clock
      - 5 ps
      - 10 ps
@@ -433,43 +436,37 @@ step's own reading after fill, at the revision's own limits unless marked.
      - the same
    * - Cells added, resized, moved, removed
      -
-     - 311, 360, 1, 0 (672 of 230,868 placed cells, 0.29%)
+     - 360, 396, 3, 0 (0.33% of the placed cells)
    * - Registers and clock gates added
      -
      - none
    * - Setup slack, slow corner (flow)
-     - +1.6 ps
-     - +1.6 ps
+     - +14.3 ps
+     - +14.2 ps
    * - Hold slack, fast corner (flow)
-     - +5.2 ps (+0.2 ps at B0 limits)
-     - +2.2 ps
-   * - Data pins over 90 ps, slow corner
-     - 232
+     - +9.2 ps (+4.2 ps at B0 limits)
+     - +4.2 ps
+   * - Data pins over 90 ps, slow corner (flow)
+     - 235
      - 0
-   * - Clock pins over 90 ps, slow corner
-     - 1 (flow)
-     - 1 in the ECO's reading (91.1 ps at ``clkbuf_3_6__f__045719_/A``), 3 in sign-off's (up to 95.0 ps)
-   * - Whole sign-off run
-     - pass, setup +4.7 ps, hold +6.0 ps
-     - no verdict (memory); in a run of B0's added checks frozen and slack pass, electrical fails on three clock
-       pins of A0's tree over 90 ps (up to 95.0 ps at the slow corner)
+   * - Clock pins over 90 ps (flow)
+     - 0 (one over 80 ps, 81.7 ps)
+     - 0
+   * - Sign-off
+     - slack, electrical and 15 more checks pass; whole run not yet at a verdict
+     - frozen, slack (setup +24.0 ps, hold +2.3 ps) and electrical (worst 89.1 ps) pass; no whole run
    * - SLVT share, hold-buffer area
-     - 14.6%, 1.86%
-     - 14.69%, 1.86%
+     - 15.22%, 1.56%
+     - 15.28%, 1.56%
    * - Standard cells without taps
-     - 230,511
-     - 230,822
-   * - Scan shift and four-state reset simulations
-     - pass
-     - pass
+     - 226,582
+     - 226,942
 
 The ECO may add, resize or move at most 3% of the placed cells and add no register or clock gate. Sign-off's
-frozen check holds B0's ports, logic, clock tree, pins, pin order and outline to A0's final DEF. The clock pin
-over 90 ps belongs to A0's tree, which the ECO may not change, so it can only be mended in A0 (listed in
-``signoff/pending``). Sign-off reads three such pins (95.0, 92.9 and 90.1 ps), where the ECO reads one. B0's setup
-slack of +1.6 ps and hold slack of +2.2 ps are the ECO's own readings. Sign-off's timing sessions of B0 read a worst
-setup slack of +4.5 ps at the slow corner and a worst hold slack of +3.0 ps at the fast corner, +3.2 ps into an
-operand SRAM (``runs/signoff_b0_first.rst``).
+frozen check holds B0's ports, logic, clock tree, pins, pin order and outline to A0's final DEF. Because B0 keeps
+A0's clock tree, A0's routing step sizes up any tree buffer that drives a clock pin over 80 ps at the slow corner,
+which leaves room for sign-off's reading of B0's clock pins, about 4 ps above the flow's on r22. The sign-off
+figures are those of ``runs/signoff_r23.rst``.
 
 
 Hand-off views
@@ -477,7 +474,8 @@ Hand-off views
 
 ``make views`` builds the views of each revision, A0 in ``build/ldpc_decoder/views`` and B0 in
 ``build/ldpc_decoder_b0/views``, from that revision's final database. None of them is committed. The views of A0 run r22 and of its B0 ECO were
-built and checked (``views_check.txt``: ``VIEWS PASS`` on both).
+built and checked (``views_check.txt``: ``VIEWS PASS`` on both). Those of r23 are built last by ``make signoff``
+and had not been built when this was written.
 
 .. list-table::
    :header-rows: 1

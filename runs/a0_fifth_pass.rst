@@ -67,7 +67,7 @@ Results
    * - Clock pins over 80 ps, over 85 ps (flow's reading)
      - 
      - 1 (81.7 ps), 0
-   * - Clock insertion, earliest to latest sink, nominal (skew)
+   * - Clock insertion, earliest to latest sink, midpoint of early and late arrival (skew)
      - 434.6 to 481.1 (46.5)
      - 425.7 to 479.5 (53.8)
    * - Cells without taps, SLVT share, hold-buffer area
@@ -89,7 +89,9 @@ Results
      - +1.6, +2.2, 1 (91.1 ps)
      - +14.2, +4.2, 0
 
-The clock figures come from ``scripts/check_clock.py`` on the finish step's arrivals, timed without derates, and
+The clock figures come from ``scripts/check_clock.py`` on the finish step's arrivals, each sink at the midpoint of
+its early and late arrival with the derates (which reads 7 ps under the nominal figure of ``make clock_segments``
+on r22), and
 the cell figures from ``scripts/check_cells.py``. The clock-pin counts were read in a session of their own on the
 final database and its slow-corner parasitics, with the limit set to 80 ps.
 

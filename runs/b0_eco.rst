@@ -1,7 +1,7 @@
 B0 ECO on A0's routed database
 ==============================
 
-The current B0 is the ECO of A0 run r20 (last section). The sections before it record the ECO of runs r18 and r19.
+The current B0 is the ECO of A0 run r23 (last section). The sections before it record the ECO of earlier runs.
 
 B0 of A0 run r18
 ----------------
@@ -204,3 +204,57 @@ area), and its tree is A0's: 434.6 to 481.2 ps at SS by the mean of early and la
 (``scripts/check_clock.py``). The scan shift simulation passes on all 32 chains and the four-state reset
 simulation on its 1,525 checks (``make scan_shift_b0``, ``make reset_x_b0``). Sign-off has not read this B0: the
 whole run of A0 r22 held the machine.
+
+B0 of A0 run r23
+----------------
+
+``make eco_b0`` on A0 run r23 (``runs/a0_fifth_pass.rst``), built from an empty build folder with the flow of
+commit 5d56106. Each round now takes the fill and decap cells out before its repairs and puts them back ahead of
+its detailed route. Two rounds, 5 minutes at 8 threads.
+
+.. code-block:: text
+
+   cells_added 360
+   cells_resized 396
+   cells_moved 3
+   cells_removed 0
+   cells 226988
+   changed_pct 0.33
+   registers_and_clock_gates 36187 (A0 36187)
+   rounds 2
+   nets_rewired 1283
+   router_violations 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (ECO's own reading, B0 limits)
+     - A0 r23
+     - B0
+   * - slow, setup slack
+     - +14.3 ps
+     - +14.2 ps
+   * - fast, hold slack (SRAM margin taken off)
+     - +4.2 ps
+     - +4.2 ps
+   * - slow, data pins over 90 ps
+     - 235
+     - 0
+   * - fast, data pins over 90 ps
+     - 6
+     - 0
+   * - clock pins over 90 ps, either corner
+     - 0
+     - 0
+   * - pins over 90 ps with ``test_mode`` free
+     - 
+     - 0
+   * - bare ports
+     - 0
+     - 0
+
+The first round left two data pins over 90 ps at the slow corner (98.4 ps at worst) and two more with
+``test_mode`` free, which the second round mended. The final netlist holds 226,942 standard cells without taps
+(``scripts/check_cells.py``: SLVT 15.28%, hold buffers 1.56% of the cell area).
+
