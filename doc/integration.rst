@@ -40,10 +40,8 @@ Clock latency
 The chip's clock tree must deliver ``clk`` to the detector's and consumer's registers at the time at which the
 block's tree delivers it to the block's own registers. The block's tree runs from the ``clk`` pin on the south
 edge to every ``clk`` sink, SRAM clock pins included. The figures below are those of the routed and extracted tree
-of A0 run r22, timed without the OCV derates (``make clock_segments`` on the finish step). On r23 the latest sink
-is 479.5 ps at SS and 315.2 ps at FF, with a skew of 53.8 and 45.5 ps, each sink taken at the midpoint of its early
-and late arrival with the derates (``scripts/check_clock.py``, 481.1 ps at SS on r22). Its segments have not been
-measured yet. The earliest sink is
+of A0 run r22, timed without the OCV derates (``make clock_segments`` on the finish step). On r23 the same check
+reads 432.0 to 487.7 ps at SS and 272.3 to 320.4 ps at FF, with a skew of 55.7 and 48.1 ps. The earliest sink is
 the latest less the skew, since the records give the latest sink and the skew.
 
 .. list-table::
@@ -453,7 +451,7 @@ step's own reading after fill, at the revision's own limits unless marked.
      - 0 (one over 80 ps, 81.7 ps)
      - 0
    * - Sign-off
-     - slack, electrical and 15 more checks pass; whole run not yet at a verdict
+     - whole run ``SIGNOFF PASS`` (27 checks), setup +24.1 ps, hold +7.0 ps
      - frozen, slack (setup +24.0 ps, hold +2.3 ps) and electrical (worst 89.1 ps) pass; no whole run
    * - SLVT share, hold-buffer area
      - 15.22%, 1.56%

@@ -80,37 +80,52 @@ slew at SS is a data pin 0.9 ps inside the limit, which the ECO repairs to 5% in
 A0, whole run
 -------------
 
-At 21:19 A0's whole run had passed every check that had ended:
+The third start ended at 23:09 with ``SIGNOFF PASS`` after 4 h 48 min (17,311 s); its largest process peaked at
+31.6 GB (``signoff_runs.tsv``). It wrote ``runs/signoff.csv``.
 
 .. code-block:: text
 
-   PASS  size         2 of 2 items passed, 109 s
-   PASS  design       14 of 14 items passed, 118 s
-   PASS  structure    7 of 7 items passed, 242 s
-   PASS  crossings    6 of 6 items passed, 669 s
-   PASS  coverage     3 of 3 items passed, 1080 s
-   PASS  equiv        6 of 6 items passed, 1142 s
-   PASS  bench        16 of 16 items passed, 1191 s
-   PASS  placement    4 of 4 items passed, 2085 s
-   PASS  grid         7 of 7 items passed, 2094 s
    PASS  rtl          6 of 6 items passed, 3665 s
-   PASS  gatesim      24 of 24 items passed, 5663 s
    PASS  lvs          7 of 7 items passed, 6199 s
    PASS  electrical   13 of 13 items passed, 9817 s
-   PASS  parasitics   3 of 3 items passed, 9837 s
    PASS  power        4 of 4 items passed, 9866 s
    PASS  slack        45 of 45 items passed, 9872 s
-   PASS  corners      11 of 11 items passed, 9872 s
+   PASS  mutants      2 of 2 items passed, 10966 s
+   PASS  clocks       16 of 16 items passed, 12971 s
+   PASS  ir           2 of 2 items passed, 14007 s
+   PASS  drc          3 of 3 items passed, 14714 s
+   PASS  routing      5 of 5 items passed, 17180 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_sector_cycles=9216 synth_cells=1.3331e+05 die_area_um2=1.7515e+05 core_area_um2=1.6784e+05 cell_area_um2=31845 wire_length_um=4.1104e+06 power_mw=463.19 period_ns=0.714 setup_slack_ns=0.024115 hold_slack_ns=0.007019 timed_endpoints=1.6517e+05 exceptions=16 excepted_endpoints=472 max_delays_ns=15.714
+   SIGNOFF PASS ldpc_decoder: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The audits of the timing sessions, DRC (194 of its windows done), the mutants, the clock, IR and routing checks
-and the goals and record were still running, so the run has no verdict in this record.
+The 27 checks also include size, design, structure, crossings, coverage, equiv, bench, placement, grid,
+gatesim, parasitics, corners, exceptions, constrained, sdc and macros, all passed. Against A0's whole run of r22,
+setup rose from +4.7 to +24.1 ps and hold from +6.0 to +7.0 ps, while power stayed at 463 mW. ``lock`` is not
+applicable in a clone that has no lock beside it.
 
-B0's whole run follows A0's in ``make signoff`` and had not started.
+The own checks that ``make signoff`` runs after it, on r23:
+
+.. code-block:: text
+
+   slow: 35922 sinks (32930 gated, 2992 ungated), insertion 432.0 to 487.7 ps, skew 55.7 ps
+     clock pins over 85 ps: 0 (worst 0.0 ps at -)
+   FAIL slow: insertion 487.7 ps over 380 ps
+   fast: 35922 sinks (32930 gated, 2992 ungated), insertion 272.3 to 320.4 ps, skew 48.1 ps
+   SLVT cells 34478, 15.22% of cells (at most 25.0%)
+   hold buffers 8173, 495.5 um2, 1.56% of cell area (under 7.0%)
+   SCAN SHIFT PASS: 32 chains
+   RESET X PASS: 1525 checks
+
+The insertion miss is listed (``clock_insertion``). B0's whole run started at 23:10 and had not ended when this
+record was written. B0's own checks and the views of both revisions follow it in ``make signoff`` and had not
+run.
 
 Memory and time
 ---------------
 
-With decap fill the layout holds 614,227 instances, and the run's own process stayed between 4 and 31 GB. It
+With decap fill the layout holds 614,227 instances, and the run's own process stayed between 4 and 31.6 GB. It
 admitted two OpenROAD sessions at once only in the later part of the run. Timing sessions took 12 to 18 minutes
 each, as on r22, since they follow the netlist and its 248,346 cells, not the fill. The DRC windows ran beside
 them, two or three at a time under ``-j 4``.
