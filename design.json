@@ -83,7 +83,10 @@
       "+test=registers",
       "+test=drops",
       "+test=ordering",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=gather_count",
+      "+test=sector_tags",
+      "+test=short_sector"
     ],
     "timescale": "1ns/1ps"
   },

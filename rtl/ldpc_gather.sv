@@ -88,6 +88,9 @@ module ldpc_gather (
 
   logic         synced;
   logic [1:0]   gather_tag;
+  logic [1:0]   previous_tag;
+  logic         previous_valid;
+  logic [11:0]  idle_count;
   logic [8:0]   gather_base;
   logic         complete;
   logic         filling;
@@ -124,7 +127,9 @@ module ldpc_gather (
   logic written_pending;
   logic fill_finish;
   logic tag_current;
-  logic tag_following;
+  logic tag_previous;
+  logic idle_counting;
+  logic idle_close;
   logic first_continues;
   logic refresh_accepted;
   logic refresh_continues;
@@ -137,7 +142,7 @@ module ldpc_gather (
   logic early_close;
   logic count_column;
   logic count_sync;
-  logic count_gather;
+  logic [1:0] count_gather;
   logic count_refresh_beat;
   logic count_refresh_close;
 
@@ -156,10 +161,15 @@ module ldpc_gather (
   end
   assign column_bad = beat_column > 9'd287;
   assign tag_current = beat_tag == gather_tag;
-  assign tag_following = beat_tag == gather_tag + 2'd1;
+  assign tag_previous = previous_valid & (beat_tag == previous_tag);
   assign first_continues = first_partial & (beat_column == first_column) & (beat_quarter == first_quarter);
   assign refresh_accepted = decoding & window_open & (beat_tag == sector_tag);
   assign refresh_continues = refresh_partial & (beat_column == refresh_column) & (beat_quarter == refresh_quarter);
+
+  // a sector that has kept a beat and then waits 4,096 cycles with the link free is closed as if the next tag came
+  assign idle_counting = synced & gather_started & ~complete & ~filling & ~first_full & ~written_pending & ~fill_finish
+                         & ~beat_valid;
+  assign idle_close = idle_counting & (idle_count == 12'hfff);
 
   always_comb begin
     beat_taken = 1'b0;
@@ -172,7 +182,7 @@ module ldpc_gather (
     early_close = 1'b0;
     count_column = 1'b0;
     count_sync = 1'b0;
-    count_gather = 1'b0;
+    count_gather = 2'd0;
     count_refresh_beat = 1'b0;
     if (beat_valid) begin
       if (column_bad) begin
@@ -188,30 +198,30 @@ module ldpc_gather (
           end
         end else if (written_pending || fill_finish) begin
           // a write or the fill is booked this cycle, so completion is decided in the next
+        end else if (tag_previous) begin
+          // a late beat of the sector that started last
+          beat_taken = 1'b1;
+          count_sync = 1'b1;
         end else if (complete || filling) begin
-          if (!tag_following) begin
+          // any other tag than the closed sector's waits for its start
+          if (tag_current) begin
             beat_taken = 1'b1;
             count_sync = 1'b1;
           end
-        end else if (tag_following && !gather_started) begin
-          beat_taken = 1'b1;
-          count_sync = 1'b1;
-        end else if (tag_following) begin
+        end else if (!tag_current && gather_started) begin
           // the beat stays in the capture register until the next gather can start
           if (!first_full) begin
             early_close = 1'b1;
             first_drop_partial = first_partial;
-            count_gather = first_partial;
+            count_gather = {1'b0, first_partial};
           end
-        end else if (!tag_current) begin
-          beat_taken = 1'b1;
-          count_sync = 1'b1;
         end else if (!first_full) begin
+          // until a beat is kept, a beat of any tag may start the gathering sector
           beat_taken = 1'b1;
           if (first_continues) begin
             first_store = 1'b1;
           end else begin
-            count_gather = first_partial | (beat_quarter != 2'd0);
+            count_gather = {1'b0, first_partial} + {1'b0, beat_quarter != 2'd0};
             first_drop_partial = first_partial;
             first_start = beat_quarter == 2'd0;
           end
@@ -225,12 +235,16 @@ module ldpc_gather (
           if (refresh_continues) begin
             refresh_store = 1'b1;
           end else begin
-            count_gather = refresh_partial | (beat_quarter != 2'd0);
+            count_gather = {1'b0, refresh_partial} + {1'b0, beat_quarter != 2'd0};
             refresh_drop_partial = refresh_partial;
             refresh_start = beat_quarter == 2'd0;
           end
         end
       end
+    end else if (idle_close) begin
+      early_close = 1'b1;
+      first_drop_partial = first_partial;
+      count_gather = {1'b0, first_partial};
     end
   end
 
@@ -329,6 +343,9 @@ module ldpc_gather (
     if (!reset_n) begin
       synced <= 1'b0;
       gather_tag <= '0;
+      previous_tag <= '0;
+      previous_valid <= 1'b0;
+      idle_count <= '0;
       gather_base <= '0;
       complete <= 1'b0;
       filling <= 1'b0;
@@ -349,7 +366,16 @@ module ldpc_gather (
     end else begin
       if (first_start && !synced) begin
         synced <= 1'b1;
+      end
+
+      if (first_start && !gather_started) begin
         gather_tag <= beat_tag;
+      end
+
+      if (!gather_started || complete || filling || first_start || first_store) begin
+        idle_count <= '0;
+      end else if (idle_counting) begin
+        idle_count <= idle_count + 12'd1;
       end
 
       if (first_start) begin
@@ -404,6 +430,8 @@ module ldpc_gather (
         arrived_count <= '0;
         gather_tag <= gather_tag + 2'd1;
         gather_base <= gather_base + 9'd288;
+        previous_tag <= gather_tag;
+        previous_valid <= 1'b1;
       end
 
       if (refresh_start) begin
@@ -443,7 +471,7 @@ module ldpc_gather (
       sync_event <= 1'b0;
     end else begin
       refresh_increment <= {1'b0, count_refresh_beat} + {1'b0, count_refresh_close};
-      gather_increment <= {1'b0, count_gather} + {1'b0, sector_start & first_partial};
+      gather_increment <= count_gather + {1'b0, sector_start & first_partial};
       column_event <= count_column;
       sync_event <= count_sync;
     end

@@ -32,14 +32,19 @@ module ldpc_register_file (
   always_ff @(posedge apb_clock) begin
     if (!apb_reset_n) begin
       request <= 1'b0;
-      config_hold <= 10'h0a8;
     end else begin
       if (!request && !acknowledge_sync) begin
         request <= 1'b1;
-        config_hold <= config_value;
       end else if (request && acknowledge_sync) begin
         request <= 1'b0;
       end
+    end
+  end
+
+  // The held CONFIG has no reset, so that a reset of this domain never changes it while the clk side captures it.
+  always_ff @(posedge apb_clock) begin
+    if (apb_reset_n && !request && !acknowledge_sync) begin
+      config_hold <= config_value;
     end
   end
 

@@ -28,15 +28,21 @@ module ldpc_register_link (
     if (!reset_n) begin
       acknowledge <= 1'b0;
       config_copy <= 10'h0a8;
-      status_hold <= '0;
     end else begin
       if (request_sync && !acknowledge) begin
         acknowledge <= 1'b1;
         config_copy <= config_hold;
-        status_hold <= status;
       end else if (!request_sync && acknowledge) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // The status words have no reset. A reset that falls while the APB side captures them would otherwise change
+  // them under that capture, and the APB side keeps its last copy through a reset of this domain.
+  always_ff @(posedge clock) begin
+    if (reset_n && request_sync && !acknowledge) begin
+      status_hold <= status;
     end
   end
 

@@ -880,6 +880,7 @@ module ldpc_decoder_tb;
     expect_register(SECTORS_ADDRESS, 4, "SECTORS after apb_rst_n", 32'h0000_FFFF);
 
     reset_mid_decode();
+    reset_status_reads();
   endtask
 
   // rst_n while one sector decodes, the sector before it is part way out on dec and the next one gathers. The
@@ -949,6 +950,122 @@ module ldpc_decoder_tb;
     settle_status();
     expect_counters(0, -1, 0, stale, 0, "after the sector that follows rst_n in mid-decode");
     expect_register(SECTORS_ADDRESS, 1, "SECTORS after the sector that follows rst_n in mid-decode", 32'h0000_FFFF);
+  endtask
+
+  // a status read while rst_n is held returns the copy taken before the assertion. Each round sets every status
+  // word to a value of its own, with a sector closed early and decoded while the next one gathers, and asserts
+  // rst_n at a random point of the status handshake.
+  task automatic reset_status_reads();
+    case_vectors vectors;
+    sector_record s;
+    outcome model[int];
+    decoder bench_decoder;
+    logic [11:0] address[7];
+    string name[7];
+    logic [31:0] expected[7];
+    logic [31:0] value;
+    logic [191:0] zero;
+    int zeros[$];
+    int dropped;
+    int reads;
+    int wrong;
+    int failed;
+    int k;
+    real phase;
+    real asserted;
+    string first_wrong;
+
+    vectors = load_case("noisy_1it");
+    if (vectors == null)
+      return;
+    address = '{STATUS_ADDRESS, SECTORS_ADDRESS, DROP_COLUMN_ADDRESS, DROP_REFRESH_ADDRESS, DROP_GATHER_ADDRESS,
+                DROP_SYNC_ADDRESS, FILLED_ADDRESS};
+    name = '{"STATUS", "SECTORS", "DROP_COLUMN", "DROP_REFRESH", "DROP_GATHER", "DROP_SYNC", "FILLED"};
+    watchdog_cycles = cycle + 16 * 8000 + 10000;
+    board.echo = 0;
+    dec_ready_percent = 100;
+    write_config(1, 1, vectors.offset);
+    zero = '0;
+    for (int c = 10; c < COLUMNS; c++)
+      zeros.push_back(c);
+    failed = 0;
+
+    // start from cleared status words
+    @(posedge clk);
+    #(clk_period * 0.3);
+    assert_rst_n();
+    wait_cycles(20);
+    @(posedge clk);
+    #(clk_period * 0.45);
+    rst_n = 1'b1;
+    wait_cycles(10);
+
+    for (int n = 0; n < 16; n++) begin
+      s = new_sector(vectors, n % vectors.sectors, ", closed early before rst_n");
+      s.zero_columns(zeros);
+      if (!model.exists(n % vectors.sectors)) begin
+        bench_decoder = new;
+        model[n % vectors.sectors] = bench_decoder.run(s.beats, s.iterations, s.offset, "model with zero columns");
+      end
+      s.add_option(model[n % vectors.sectors]);
+      board.launch(s);
+      dropped = 1 + n % 4;
+      for (int b = 0; b < dropped; b++)
+        detector.first_pass_beat(null, zero, 300, 0, s.tag);
+      detector.first_pass_beat(null, s.beats[20], 5, 0, s.tag);
+      detector.refresh_beat(s.beats[20], 5, 0, s.tag);
+      send_columns(s, 0, 5, 0);
+      detector.first_pass_beat(null, s.beats[18], 4, 2, s.tag);
+      send_columns(s, 6, 9, 0);
+      for (int q = 0; q < 4; q++)
+        detector.first_pass_beat(null, s.beats[q], 0, q, (s.tag + 1) % 4);
+      wait_sectors(1);
+      wait_link_idle();
+      settle_status();
+      expected = '{32'h02 | (s.tag << 2) | (((s.tag + 1) % 4) << 4), 1, dropped, 1, 1, 1, COLUMNS - 10};
+      foreach (address[i])
+        expect_register(address[i], expected[i], $sformatf("%s before rst_n %0d", name[i], n));
+
+      // rst_n between two clk edges, then every status word in turn until the release
+      wait_cycles(random_range(0, 63));
+      phase = 0.05 + 0.9 * real'(random_range(0, 1000)) / 1000.0;
+      #(clk_period * phase);
+      asserted = $realtime;
+      assert_rst_n();
+      reads = 0;
+      wrong = 0;
+      while ($realtime < asserted + 1000.0) begin
+        k = reads % 7;
+        apb_read(address[k], value);
+        if (value !== expected[k]) begin
+          if (wrong == 0)
+            first_wrong = $sformatf("%s read 0x%08h %0.1f ns after the assertion, expected 0x%08h", name[k], value,
+                                    $realtime - asserted, expected[k]);
+          wrong++;
+        end
+        reads++;
+        repeat (random_range(0, 2))
+          @(posedge apb_clk);
+      end
+      if (wrong > 0) begin
+        failed++;
+        fail($sformatf("status read in rst_n %0d (asserted at %0.3f ns, %0.2f of a clk period after an edge): %0d of %0d reads returned another value, the first: %s",
+                       n, asserted, phase, wrong, reads, first_wrong));
+      end else begin
+        note($sformatf("status read in rst_n %0d (asserted at %0.3f ns, %0.2f of a clk period after an edge): %0d reads returned the copy from before the assertion",
+                       n, asserted, phase, reads));
+      end
+
+      // the first handshake round after the release brings the cleared words
+      @(posedge clk);
+      #(clk_period * 0.45);
+      rst_n = 1'b1;
+      wait_cycles(10);
+      settle_status();
+      foreach (address[i])
+        expect_register(address[i], 0, $sformatf("%s after rst_n %0d", name[i], n));
+    end
+    note($sformatf("status read in rst_n: %0d of 16 assertions read another value than the copy from before", failed));
   endtask
 
   // the window is open from the first R0 to the last R0 of iteration K, or to the sector's first final write if
@@ -1143,8 +1260,6 @@ module ldpc_decoder_tb;
       detector.first_pass_beat(a, a.beats[beat], beat / 4, beat % 4, a.tag);
     detector.first_pass_beat(null, zero, 300, 0, a.tag);
     detector.refresh_beat(zero, 400, 2, a.tag);
-    detector.first_pass_beat(null, a.beats[80], 20, 0, (a.tag + 2) % 4);
-    detector.first_pass_beat(null, a.beats[80], 20, 0, (a.tag + 3) % 4);
     detector.first_pass_beat(null, a.beats[50], 12, 2, a.tag);
     detector.first_pass_beat(null, a.beats[40], 10, 0, a.tag);
     detector.first_pass_beat(null, a.beats[41], 10, 1, a.tag);
@@ -1170,7 +1285,7 @@ module ldpc_decoder_tb;
     detector.refresh(a, 50);
     wait_link_idle();
     settle_status();
-    expect_counters(3, 13, 3, 8, 0, "in the first sector");
+    expect_counters(3, 13, 3, 6, 0, "in the first sector");
 
     // a short sector closed by the next tag
     missing = '{100, 150, 200};
@@ -1179,9 +1294,16 @@ module ldpc_decoder_tb;
     if (code_ready)
       prediction.expect_model(b, "model with zero columns");
     board.launch(b);
-    for (int beat = 0; beat < BEATS; beat++)
+    for (int beat = 0; beat < BEATS; beat++) begin
       if (beat / 4 != 100 && beat / 4 != 150 && beat / 4 != 200)
         detector.first_pass_beat(b, b.beats[beat], beat / 4, beat % 4, b.tag);
+
+      // late beats of the first sector, which has started, one between columns and one inside a column
+      if (beat == 4 * 40 - 1)
+        detector.first_pass_beat(null, a.beats[80], 20, 0, a.tag);
+      if (beat == 4 * 60 + 1)
+        detector.first_pass_beat(null, a.beats[242], 60, 2, a.tag);
+    end
     detector.first_pass_beat(b, zero, 150, 0, b.tag);
     detector.first_pass_beat(b, zero, 150, 1, b.tag);
 
@@ -1190,11 +1312,12 @@ module ldpc_decoder_tb;
     board.launch(c);
     detector.sector(c);
 
-    // tags the complete sector must drop while it waits
+    // late beats of the complete sector. It starts about when its last beat arrives, and its tag is dropped both while
+    // it waits and once it has started, where any other tag would begin a sector.
     while (c.first_pass_accepted < BEATS)
       @(posedge clk);
     detector.first_pass_beat(null, c.beats[20], 5, 0, c.tag);
-    detector.first_pass_beat(null, c.beats[20], 5, 0, (c.tag + 2) % 4);
+    detector.first_pass_beat(null, c.beats[800], 200, 0, c.tag);
 
     d = new_sector(vectors, second, ", columns 100, 150 and 200 sent as zeros");
     d.zero_columns(missing);
@@ -1213,6 +1336,459 @@ module ldpc_decoder_tb;
     settle_status();
     expect_counters(3, 17, 4, 10, 3, "at the end");
     expect_register(SECTORS_ADDRESS, 4, "SECTORS at the end", 32'h0000_FFFF);
+  endtask
+
+  // DROP_GATHER for each way a gather can be cut, read 150 ns after the last beat of each step
+  logic [31:0] gather_count_seen;
+
+  task automatic gather_step(string label, int increment);
+    logic [31:0] value;
+    wait_link_idle();
+    #150;
+    apb_read(DROP_GATHER_ADDRESS, value);
+    if (value !== gather_count_seen + increment)
+      fail($sformatf("gather count: %s raised DROP_GATHER from %0d to %0d, expected %0d", label, gather_count_seen,
+                     value, gather_count_seen + increment));
+    else
+      note($sformatf("gather count: %s raised DROP_GATHER from %0d to %0d", label, gather_count_seen, value));
+    gather_count_seen = value;
+  endtask
+
+  function automatic void send_quarters(sector_record s, int column, int first, int last, bit refresh = 0);
+    for (int q = first; q <= last; q++)
+      if (refresh)
+        detector.refresh_beat(s.beats[4*column + q], column, q, s.tag);
+      else
+        detector.first_pass_beat(null, s.beats[4*column + q], column, q, s.tag);
+  endfunction
+
+  task automatic run_gather_count();
+    case_vectors vectors;
+    sector_record a;
+    logic [31:0] value;
+
+    vectors = load_case(case_name == "" ? "zero_2it" : case_name);
+    if (vectors == null)
+      return;
+    watchdog_cycles = 3 * longint'(vectors.iterations + 1) * ITERATION_CYCLES + 10000;
+    reset_both();
+    write_config(vectors.iterations, vectors.window, vectors.offset);
+    gather_count_seen = 0;
+    a = new_sector(vectors, 0, ", gathers cut in its first pass and in its window");
+    prediction.expect_vectors(a, vectors, 0);
+    board.launch(a);
+
+    // first pass, column 0 quarter 0 syncs
+    send_columns(a, 0, 0, 0);
+    send_quarters(a, 3, 0, 1);
+    gather_step("column 0 and quarters 0 and 1 of column 3", 0);
+    send_quarters(a, 3, 3, 3);
+    gather_step("quarter 3 of column 3 after its quarter 1", 2);
+    send_quarters(a, 5, 0, 1);
+    send_quarters(a, 6, 1, 1);
+    gather_step("quarter 1 of column 6 after quarters 0 and 1 of column 5", 2);
+    send_quarters(a, 7, 0, 1);
+    send_columns(a, 8, 8, 0);
+    gather_step("column 8 after quarters 0 and 1 of column 7", 1);
+    send_quarters(a, 9, 2, 2);
+    gather_step("quarter 2 of column 9 with no gather in progress", 1);
+    send_columns(a, 1, COLUMNS - 1, 0);
+    gather_step("the whole sector", 0);
+
+    // refresh, with the sector's own LLRs so that an applied column changes nothing
+    wait_extrinsic(a);
+    send_quarters(a, 10, 0, 1, 1'b1);
+    send_quarters(a, 20, 2, 2, 1'b1);
+    gather_step("refresh quarter 2 of column 20 after quarters 0 and 1 of column 10", 2);
+    send_quarters(a, 30, 0, 1, 1'b1);
+    detector.refresh(a, 31);
+    gather_step("refresh column 31 after quarters 0 and 1 of column 30", 1);
+    send_quarters(a, 40, 1, 1, 1'b1);
+    gather_step("refresh quarter 1 of column 40 with no gather in progress", 1);
+    apb_read(STATUS_ADDRESS, value);
+    if (value[6] !== 1'b1)
+      fail($sformatf("gather count: the window of %s had closed before the last refresh step (STATUS 0x%02h), so the refresh steps do not apply",
+                     a.label, value));
+
+    wait_sectors(1);
+    settle_status();
+    expect_counters(0, 0, 10, 0, 0, "after the gather run");
+    expect_register(SECTORS_ADDRESS, 1, "SECTORS after the gather run", 32'h0000_FFFF);
+  endtask
+
+  // sector tags: wrong data after a lost part of a sector, a lost sector, late and held beats
+  function automatic sector_record tagged_sector(case_vectors vectors, int index, int tag, string what);
+    sector_record s;
+    s = new_sector(vectors, index, what);
+    s.tag = tag;
+    return s;
+  endfunction
+
+  task automatic tags_wrong_data();
+    case_vectors noisy;
+    case_vectors rails;
+    sector_record s[5];
+    int zeros[$];
+    bit ok;
+
+    noisy = load_case("noisy_1it");
+    rails = load_case("rails_1it");
+    if (noisy == null || rails == null)
+      return;
+    begin_case("wrong data: CONFIG 0x111, columns 0 to 99 of tag 0, then tags 2, 3, 0 (columns 100 to 287 first) and 1");
+    write_config(1, 1, 1);
+    for (int c = 100; c < COLUMNS; c++)
+      zeros.push_back(c);
+    s[0] = tagged_sector(noisy, 0, 0, ", tag 0, columns 0 to 99, closed by tag 2");
+    s[0].zero_columns(zeros);
+    prediction.expect_model(s[0], "model with columns 100 to 287 zero");
+    s[1] = tagged_sector(rails, 0, 2, ", tag 2");
+    prediction.expect_vectors(s[1], rails, 0);
+    s[2] = tagged_sector(noisy, 1, 3, ", tag 3");
+    prediction.expect_vectors(s[2], noisy, 1);
+    s[3] = tagged_sector(rails, 1, 0, ", tag 0, columns 100 to 287 first");
+    prediction.expect_vectors(s[3], rails, 1);
+    s[4] = tagged_sector(noisy, 0, 1, ", tag 1");
+    prediction.expect_vectors(s[4], noisy, 0);
+    foreach (s[n])
+      board.launch(s[n]);
+
+    send_columns(s[0], 0, 99, 0);
+    detector.sector(s[1]);
+    detector.sector(s[2]);
+    send_columns(s[3], 100, COLUMNS - 1, 0);
+    send_columns(s[3], 0, 99, 0);
+    detector.sector(s[4]);
+    finish_sectors(5, cycle + 25000, "wrong data", ok);
+    wait_link_idle();
+    settle_status();
+    expect_counters(0, 0, 0, 0, COLUMNS - 100, "after the wrong-data case");
+    expect_register(SECTORS_ADDRESS, 5, "SECTORS after the wrong-data case", 32'h0000_FFFF);
+    end_case("wrong data");
+  endtask
+
+  task automatic tags_lost_data();
+    case_vectors noisy;
+    case_vectors rails;
+    sector_record s[5];
+    int tags[5];
+    bit ok;
+
+    noisy = load_case("noisy_1it");
+    rails = load_case("rails_1it");
+    if (noisy == null || rails == null)
+      return;
+    begin_case("lost data: CONFIG 0x111, tag 0, tag 1 lost, then tags 2, 3, 0 and 1");
+    write_config(1, 1, 1);
+    tags = '{0, 2, 3, 0, 1};
+    for (int n = 0; n < 5; n++) begin
+      if (n % 2 == 0) begin
+        s[n] = tagged_sector(noisy, (n / 2) % 2, tags[n], $sformatf(", tag %0d", tags[n]));
+        prediction.expect_vectors(s[n], noisy, (n / 2) % 2);
+      end else begin
+        s[n] = tagged_sector(rails, n / 2, tags[n], $sformatf(", tag %0d", tags[n]));
+        prediction.expect_vectors(s[n], rails, n / 2);
+      end
+      board.launch(s[n]);
+      detector.sector(s[n]);
+    end
+    finish_sectors(5, cycle + 20000, "lost data", ok);
+    wait_link_idle();
+    settle_status();
+    expect_counters(0, 0, 0, 0, 0, "after the lost-data case");
+    expect_register(SECTORS_ADDRESS, 5, "SECTORS after the lost-data case", 32'h0000_FFFF);
+    end_case("lost data");
+  endtask
+
+  // 4 iterations, so that a complete sector waits about 2300 cycles for the pipeline
+  task automatic tags_late_beats();
+    case_vectors vectors;
+    sector_record x;
+    sector_record y;
+    sector_record z;
+    longint y_start;
+    longint held;
+    longint resumed;
+    bit ok;
+
+    vectors = load_case("noisy_1it");
+    if (vectors == null)
+      return;
+    begin_case("late and held beats: 4 iterations, K 1, tags 0, 1 and 3");
+    write_config(4, 1, 1);
+    x = tagged_sector(vectors, 0, 0, ", tag 0");
+    y = tagged_sector(vectors, 1, 1, ", tag 1, a late beat of tag 0 inside column 120");
+    z = tagged_sector(vectors, 0, 3, ", tag 3, held while tag 1 waits, a late beat of tag 1 inside column 200");
+    prediction.expect_model(x, "model of 4 iterations");
+    prediction.expect_model(y, "model of 4 iterations");
+    prediction.expect_model(z, "model of 4 iterations");
+    board.launch(x);
+    board.launch(y);
+    board.launch(z);
+    detector.sector(x);
+
+    // a late beat of the started sector while the next one gathers
+    send_columns(y, 0, 119, 0);
+    for (int q = 0; q < 2; q++)
+      detector.first_pass_beat(y, y.beats[4*120 + q], 120, q, y.tag);
+    detector.first_pass_beat(null, x.beats[4*120 + 2], 120, 2, x.tag);
+    for (int b = 4*120 + 2; b < BEATS; b++)
+      detector.first_pass_beat(y, y.beats[b], b / 4, b % 4, y.tag);
+
+    // late beats of the waiting and of the started sector, then a new tag that must be held
+    while (y.first_pass_accepted < BEATS)
+      @(posedge clk);
+    y_start = x.last_first_pass_cycle + 4 * ITERATION_CYCLES;
+    if (cycle > y_start - 500)
+      fail($sformatf("late beats: %s was complete at cycle %0d, too close to its start at about cycle %0d, so the case does not apply",
+                     y.label, y.last_first_pass_cycle, y_start));
+    detector.first_pass_beat(null, y.beats[20], 5, 0, y.tag);
+    detector.first_pass_beat(null, x.beats[20], 5, 0, x.tag);
+    send_columns(z, 0, 199, 0);
+    for (int q = 0; q < 2; q++)
+      detector.first_pass_beat(z, z.beats[4*200 + q], 200, q, z.tag);
+    detector.first_pass_beat(null, y.beats[4*200 + 2], 200, 2, y.tag);
+    for (int b = 4*200 + 2; b < BEATS; b++)
+      detector.first_pass_beat(z, z.beats[b], b / 4, b % 4, z.tag);
+
+    while (z.first_pass_accepted < 1 && cycle < y_start + 1000)
+      @(posedge clk);
+    held = z.last_first_pass_cycle;
+    while (z.first_pass_accepted < 2 && cycle < y_start + 1000)
+      @(posedge clk);
+    resumed = z.first_pass_accepted >= 2 ? z.last_first_pass_cycle : longint'(-1);
+    finish_sectors(3, y_start + 3 * 4 * ITERATION_CYCLES, "late beats", ok);
+
+    // the start of the waiting sector lies between the end of 4 iterations and its first extrinsic beat
+    note($sformatf("late beats: %s complete at cycle %0d, the first beat of %s taken at cycle %0d and its second at cycle %0d, %s started at cycles %0d to %0d",
+                   y.label, y.last_first_pass_cycle, z.label, held, resumed, y.label, y_start, y.first_extrinsic_cycle));
+    if (held < 0 || held > y_start - 500 || resumed < y_start - 16 || resumed > y.first_extrinsic_cycle)
+      fail($sformatf("late beats: the first beat of %s was not held until %s started (taken at cycle %0d, the next at cycle %0d, the start at cycles %0d to %0d)",
+                     z.label, y.label, held, resumed, y_start, y.first_extrinsic_cycle));
+    wait_link_idle();
+    settle_status();
+    expect_counters(0, 0, 0, 4, 0, "after the late beats");
+    expect_register(SECTORS_ADDRESS, 3, "SECTORS after the late beats", 32'h0000_FFFF);
+    end_case("late beats");
+  endtask
+
+  task automatic run_sector_tags();
+    if (!code_ready) begin
+      fail("the sector tag run needs the code description");
+      return;
+    end
+    watchdog_cycles = 150000;
+    tags_wrong_data();
+    tags_lost_data();
+    tags_late_beats();
+  endtask
+
+  // a sector short of its last column with nothing after it, closed by the quiet link
+  task automatic short_alone();
+    case_vectors vectors;
+    sector_record whole;
+    sector_record cut;
+    logic [31:0] value;
+    longint quiet_from;
+    longint filled_seen;
+    longint gathering_seen;
+    longint start_latency;
+    longint output_latency;
+    longint limit;
+    longint give_up;
+    int lost[$];
+
+    vectors = load_case("noisy_1it");
+    if (vectors == null)
+      return;
+    begin_case("short sector: CONFIG 0x111, a whole sector, then one without column 287 and nothing after it");
+    write_config(1, 1, vectors.offset);
+    whole = new_sector(vectors, 0, ", whole");
+    cut = new_sector(vectors, 1, ", column 287 lost");
+    prediction.expect_vectors(whole, vectors, 0);
+    lost.push_back(COLUMNS - 1);
+    cut.zero_columns(lost);
+    prediction.expect_model(cut, "model with column 287 zero");
+    board.launch(whole);
+    board.launch(cut);
+    detector.sector(whole);
+    send_columns(cut, 0, COLUMNS - 2, 0);
+
+    // the last column may wait for its prior slot, which holds det_llr_ready low
+    while (cut.first_pass_accepted < BEATS - 4)
+      @(posedge clk);
+    do
+      @(posedge clk);
+    while (det_llr_ready !== 1'b1);
+    quiet_from = cycle;
+    note($sformatf("short sector: last beat taken at cycle %0d, det_llr_ready high from cycle %0d", cut.last_first_pass_cycle,
+                   quiet_from));
+
+    // completion is seen only through the status copy, at most 100 ns late
+    filled_seen = -1;
+    gathering_seen = -1;
+    give_up = quiet_from + 60000;
+    while (board.sectors_done < 2 && cycle < give_up) begin
+      apb_read(FILLED_ADDRESS, value);
+      if (filled_seen < 0 && value != 0)
+        filled_seen = cycle;
+      apb_read(STATUS_ADDRESS, value);
+      if (gathering_seen < 0 && value[1] === 1'b0)
+        gathering_seen = cycle;
+    end
+    if (board.sectors_done < 2) begin
+      report_stuck($sformatf("short sector: %s not decoded within %0d cycles after the link went quiet", cut.label,
+                             give_up - quiet_from));
+      end_case("short sector");
+      return;
+    end
+
+    start_latency = whole.first_extrinsic_cycle - whole.last_first_pass_cycle;
+    output_latency = whole.output_cycle[COLUMNS - 1] - whole.last_first_pass_cycle;
+    note($sformatf("short sector: from the quiet link, FILLED read 1 after %0d cycles and STATUS showed no gathering after %0d (each copy up to 140 cycles old), the first extrinsic beat came after %0d and dec_last after %0d",
+                   filled_seen - quiet_from, gathering_seen - quiet_from, cut.first_extrinsic_cycle - quiet_from,
+                   cut.output_cycle[COLUMNS - 1] - quiet_from));
+    note($sformatf("short sector: %s took %0d cycles from its last beat to its first extrinsic beat and %0d to dec_last",
+                   whole.label, start_latency, output_latency));
+
+    // closed after 4096 quiet cycles, started within 600 more, then decoded as the whole sector was
+    if (cut.first_extrinsic_cycle < quiet_from + 4000)
+      fail($sformatf("short sector: %s started %0d cycles after the link went quiet, so it was closed while the detector could still send",
+                     cut.label, cut.first_extrinsic_cycle - quiet_from));
+    limit = quiet_from + 4096 + 600 + start_latency;
+    if (cut.first_extrinsic_cycle > limit)
+      fail($sformatf("short sector: first extrinsic beat of %s at cycle %0d, after the bound at cycle %0d", cut.label,
+                     cut.first_extrinsic_cycle, limit));
+    limit = quiet_from + 4096 + 600 + output_latency;
+    if (cut.output_cycle[COLUMNS - 1] > limit)
+      fail($sformatf("short sector: dec_last of %s at cycle %0d, after the bound at cycle %0d", cut.label,
+                     cut.output_cycle[COLUMNS - 1], limit));
+    settle_status();
+    expect_counters(0, 0, 0, 0, 1, "after the short sector");
+    expect_register(SECTORS_ADDRESS, 2, "SECTORS after the short sector", 32'h0000_FFFF);
+    end_case("short sector");
+  endtask
+
+  // beats first to last of s, with a pause of the given cycles after beat stop
+  task automatic pause_beats(sector_record s, int first, int stop, int last, int gap, string label, output bit applies);
+    longint stopped;
+    int low;
+
+    for (int b = first; b <= stop; b++)
+      detector.first_pass_beat(s, s.beats[b], b / 4, b % 4, s.tag);
+    while (s.first_pass_accepted <= stop)
+      @(posedge clk);
+    stopped = s.last_first_pass_cycle;
+    detector.first_pass_beat(s, s.beats[stop + 1], (stop + 1) / 4, (stop + 1) % 4, s.tag, stopped + longint'(gap) - 1);
+    for (int b = stop + 2; b <= last; b++)
+      detector.first_pass_beat(s, s.beats[b], b / 4, b % 4, s.tag);
+    low = 0;
+    while (s.first_pass_accepted <= stop + 1) begin
+      @(posedge clk);
+      if (det_llr_ready !== 1'b1)
+        low++;
+    end
+    note($sformatf("pauses: %s: %0d cycles from the beat of column %0d quarter %0d to the next, det_llr_ready low in %0d of them",
+                   label, s.last_first_pass_cycle - stopped, stop / 4, stop % 4, low));
+    applies = s.last_first_pass_cycle - stopped >= longint'(gap) && low <= 2;
+    if (!applies)
+      fail($sformatf("pauses: %s: the pause was not %0d cycles with det_llr_ready high, so the case does not apply", label,
+                     gap));
+  endtask
+
+  task automatic short_pauses();
+    case_vectors vectors;
+    sector_record lead;
+    sector_record paused;
+    bit ok;
+
+    vectors = load_case("noisy_1it");
+    if (vectors == null)
+      return;
+    begin_case("pauses: CONFIG 0x111, the second sector paused 4000 cycles after column 100 and inside column 180");
+    write_config(1, 1, vectors.offset);
+    lead = new_sector(vectors, 0, ", whole");
+    paused = new_sector(vectors, 1, ", paused twice for 4000 cycles");
+    prediction.expect_vectors(lead, vectors, 0);
+    prediction.expect_vectors(paused, vectors, 1);
+    board.launch(lead);
+    board.launch(paused);
+    detector.sector(lead);
+    pause_beats(paused, 0, 4*100 + 3, 4*180 + 1, 4000, "between columns", ok);
+    pause_beats(paused, 4*180 + 2, 4*180 + 1, BEATS - 1, 4000, "between quarters", ok);
+    finish_sectors(2, cycle + 6000, "pauses", ok);
+    settle_status();
+    expect_counters(0, 0, 0, 0, 0, "after the pauses");
+    expect_register(SECTORS_ADDRESS, 2, "SECTORS after the pauses", 32'h0000_FFFF);
+    end_case("pauses");
+  endtask
+
+  // the wait of columns 224 to 287 for the window close keeps det_llr_ready low for longer than the quiet limit
+  task automatic short_held();
+    case_vectors vectors;
+    sector_record first;
+    sector_record next;
+    longint stall;
+    longint longest;
+    longint deadline;
+    int stalled_column;
+    int column;
+    bit ok;
+
+    vectors = load_case("noisy_8it");
+    if (vectors == null)
+      return;
+    begin_case("hold: 8 iterations, K 6, the next sector at the link's full rate while the first decodes");
+    write_config(8, 6, vectors.offset);
+    first = new_sector(vectors, 0, ", decodes while the next one gathers");
+    next = new_sector(vectors, 1, ", columns 224 to 287 held for the window close");
+    prediction.expect_vectors(first, vectors, 0);
+    prediction.expect_vectors(next, vectors, 1);
+    board.launch(first);
+    board.launch(next);
+    detector.sector(first);
+    detector.sector(next);
+
+    stall = 0;
+    longest = 0;
+    column = -1;
+    stalled_column = -1;
+    deadline = cycle + 4 * SECTOR_CYCLES;
+    while (next.first_pass_accepted < BEATS && cycle < deadline) begin
+      @(posedge clk);
+      if (next.first_pass_accepted > 0 && det_llr_valid === 1'b1 && det_llr_ready !== 1'b1) begin
+        if (stall == 0)
+          column = detector.current != null ? detector.current.column : -1;
+        stall++;
+        if (stall > longest) begin
+          longest = stall;
+          stalled_column = column;
+        end
+      end else begin
+        stall = 0;
+      end
+    end
+    note($sformatf("hold: det_llr_ready low for at most %0d cycles in a row while %s gathered, with column %0d offered",
+                   longest, next.label, stalled_column));
+    if (longest <= 4096)
+      fail($sformatf("hold: det_llr_ready was low for at most %0d cycles in a row, not longer than 4096, so the case does not apply",
+                     longest));
+    finish_sectors(2, cycle + 3 * SECTOR_CYCLES, "hold", ok);
+    settle_status();
+    expect_counters(0, 0, 0, 0, 0, "after the hold");
+    expect_register(SECTORS_ADDRESS, 2, "SECTORS after the hold", 32'h0000_FFFF);
+    end_case("hold");
+  endtask
+
+  task automatic run_short_sector();
+    if (!code_ready) begin
+      fail("the short sector run needs the code description");
+      return;
+    end
+    watchdog_cycles = 250000;
+    short_alone();
+    short_pauses();
+    short_held();
   endtask
 
   // unchanged refreshes aimed at a read of their column, and one changed refresh among them
@@ -2276,6 +2852,9 @@ module ldpc_decoder_tb;
       "drops": run_drops();
       "ordering": run_ordering();
       "protocol": run_protocol();
+      "gather_count": run_gather_count();
+      "sector_tags": run_sector_tags();
+      "short_sector": run_short_sector();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
