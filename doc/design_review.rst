@@ -35,14 +35,26 @@ The last column names the checks that cover each finding. These checks exist:
        of each column, with random ``det_ext_ready``.
    * - reset
      - Testbench run. ``rst_n`` in mid-traffic with a beat offered, the first transfer after its release,
-       ``apb_rst_n`` in an access phase and a write set up at its release.
+       ``apb_rst_n`` in an access phase, a write set up at its release, and status reads while ``rst_n`` is held
+       at 16 random phases.
    * - registers
      - Testbench run. Reset values, CONFIG fields, read-only and unmapped addresses, clamped values, a write in
        mid-sector, STATUS in and after the window, the length of the window, and a line-rate first pass during a
        window of 6.
    * - drops
      - Testbench run. Each dropped-and-counted case of the *Kayagum-LDPC interface* with its counter, a short sector
-       closed by the next tag and filled with zeros, and a late refresh of the previous sector.
+       closed by the next tag and filled with zeros, late beats of the last sector started, and a late refresh of
+       the previous sector.
+   * - gather_count
+     - Testbench run. DROP_GATHER for partial columns cut by a stray beat (two events in one cycle) and for lone
+       stray beats, in both buffers.
+   * - sector_tags
+     - Testbench run. A sector lost in mid-gather and a sector lost whole, each followed by four whole sectors,
+       and late beats of the last sector started and of a complete sector waiting for the pipeline.
+   * - short_sector
+     - Testbench run. A sector short of its last column with nothing after it, decoded after the idle close, and
+       sectors that must not be closed: two 4,000-cycle pauses of the detector and a column held with
+       ``det_llr_ready`` low for 4,635 cycles.
    * - ordering
      - Testbench run. A hand-over under output back-pressure, refreshes aimed at the look-ahead boundary with one
        changed refresh among them, and a refresh of the column that the extrinsic walk is about to read.
@@ -259,9 +271,11 @@ netlist and the sign-off checks are recorded in the run records.
        sector, which then decodes with LLRs of two sectors.
      - serious
      - Fixed by separate gather buffers for first-pass and refresh beats and the sector tag on
-       ``det_llr_sector``. A beat of the next tag closes the short sector and fills its missing columns with zero
-       LLRs (FILLED), and other tags are dropped (DROP_SYNC).
-     - drops
+       ``det_llr_sector``. A beat of another tag closes the short sector and fills its missing columns with zero
+       LLRs (FILLED), and a beat of the sector that started last is dropped (DROP_SYNC). The gathering sector takes
+       the tag of its first kept beat, so a lost sector costs no other, and a sector left short with no beat after
+       it is closed after 4,096 idle cycles.
+     - drops, sector_tags, short_sector
    * - SR-2
      - A refresh of one sector, delayed on the link, arrives after the next sector has started and is applied to
        that sector's column.

@@ -160,9 +160,10 @@ reset is asserted, without a clock edge, so the receiving logic sees no transfer
    * - ``rst_n``
      - ``det_llr_ready``, ``det_ext_valid`` and ``dec_valid`` are low. Sectors in progress are abandoned without
        ``dec_last``. Gather buffers, scoreboard, window port, sector numbering, counters and STATUS are cleared.
-     - CONFIG, the APB port, SRAM contents (unused)
+     - CONFIG, the APB port and its status copies, SRAM contents (unused)
      - The domain leaves reset at the second (or third) ``clk`` edge and its ports open one cycle later.
-       First-pass beats are dropped until a quarter-0 beat of column 0.
+       First-pass beats are dropped until a quarter-0 beat of column 0. Status reads give the copies from before
+       the reset until the first handshake round.
    * - ``apb_rst_n``
      - ``apb_pready`` is low, so no transfer completes. CONFIG returns to 0x00000128 and the status copies read 0.
      - The ``clk`` domain, which decodes on with its latched settings

@@ -238,14 +238,17 @@ gather in progress as it was (design decision).
    sector's tag.
 #. A first-pass beat is kept or held according to the sector rules below.
 #. The gather rule above applies. A beat that neither continues a gather nor is a quarter 0 is dropped
-   (design decision).
+   (design decision). A beat that the gather rule drops is not kept.
 
 First-pass sectors
 ~~~~~~~~~~~~~~~~~~
 
-The first-pass side gathers one sector at a time, the gathering sector with tag g. A sector is complete when it
-holds 288 distinct columns. A column gathered twice for one sector is written twice, the later LLRs hold, and the
-column counts once (design decision).
+The first-pass side gathers one sector at a time, the gathering sector with tag g. Its tag is that of its first
+kept beat, so a sector lost whole on the link costs no other sector. A sector is complete when it holds 288
+distinct columns. A column gathered twice for one sector is written twice, the later LLRs hold, and the column
+counts once (design decision). In the table, p is the tag of the sector that started last, which none has after
+``rst_n``. A beat with tag p is read as a late beat of that sector and never as the start of a new one (design
+decision).
 
 .. list-table::
    :header-rows: 1
@@ -257,31 +260,38 @@ column counts once (design decision).
    * - After ``rst_n``, before the first quarter-0 beat of column 0
      - any
      - Dropped. That beat starts the first sector, and its tag becomes g.
+   * - Any state after the first sector start
+     - p
+     - Dropped (design decision).
+   * - Gathering sector g, no beat kept yet
+     - any other
+     - Gathered, and the tag of the first kept beat becomes g (design decision).
    * - Gathering sector g
      - g
      - Gathered.
-   * - Gathering sector g, no beat kept yet
-     - g+1
-     - Dropped (design decision).
    * - Gathering sector g
-     - g+1
+     - any other
      - Sector g is closed early. Its missing columns are filled with zero LLRs, a partial gather is dropped, and
-       sector g is complete. The beat is held until sector g starts and then begins the gather of sector g+1.
-   * - Gathering sector g
-     - g+2, g+3
-     - Dropped.
+       sector g is complete. The beat is held until sector g starts and then begins the next sector.
    * - Sector g complete, waiting for the pipeline
-     - g+1
-     - Held until sector g starts, then gathered as the first beat of sector g+1.
-   * - Sector g complete, waiting for the pipeline
-     - g, g+2, g+3
+     - g
      - Dropped (design decision).
+   * - Sector g complete, waiting for the pipeline
+     - any other
+     - Held until sector g starts, then begins the next sector.
 
-Tags count mod 4. A complete sector starts when the pipeline takes it, at once if no sector decodes. While a sector
-decodes, the columns 224 to 287 of the gathering sector share prior slots with the decoding sector's columns 0 to
-63. Such a column waits in the first-pass buffer until the decoding sector's window has closed and the window
-port's last job has ended. The first-pass columns may come in any order. The window limit K of 1 to 6 assumes that
-they come in column order at the line rate, one beat every 8 cycles.
+Tags count mod 4. A gathering sector that has kept a beat is also closed early, as in the table, after 4,096 cycles
+in which ``det_llr_ready`` is high, no gathered column waits for its prior slot and no beat is kept for it. The
+detector may therefore leave up to 4,000 cycles between two beats of a sector. A sector closed in this way starts
+and is decoded like any other, so none whose beats the block has taken waits for a later sector.
+
+A complete sector starts when the pipeline takes it. If no sector decodes and the previous sector's column 0 has
+left on ``dec_*``, a sector starts within 8 cycles of its last beat, or, when closed early, within 600 cycles of the
+beat or the time-out that closes it. While a sector decodes, the columns 224 to 287 of the gathering sector share
+prior slots with the decoding sector's columns 0 to 63. Such a column waits in the first-pass buffer until the
+decoding sector's window has closed and the window port's last job has ended. The first-pass columns may come in any
+order. The window limit K of 1 to 6 assumes that they come in column order at the line rate, one beat every 8
+cycles.
 
 Refresh
 ~~~~~~~
@@ -289,11 +299,12 @@ Refresh
 A kept refresh column becomes a window-port job for the decoding sector and is applied in one step, between two
 layer touches of the column or before its first. For an untouched column it replaces the prior, and for a touched
 column it updates the posterior and the prior as given in the *Kayagum-LDPC design plan* (section Fixed point).
-A refresh whose job owns its column when the window closes is still applied. Any other refresh column that is
-gathered, in whole or in part, but not applied at the close is dropped. The point at which a refresh is applied
-depends on traffic. A testbench can check a changed refresh against the reference model applied at each
-point where it may land, before the column's first touch or between two touches while the window is open, and one
-of these must match the decoded data.
+While ``dec_ready`` stays high, a refresh column whose last beat comes 2,304 cycles or more before the window closes
+is applied. A refresh whose job owns its column at the close may still be applied, and is otherwise dropped and
+counted. Any other refresh column that is gathered, in whole or in part, but not applied at the close is dropped.
+The point at which a refresh is applied depends on traffic. A testbench can check a changed refresh against the
+reference model applied at each point where it may land, before the column's first touch or between two touches
+while the window is open, and one of these must match the decoded data.
 
 
 Extrinsic output
@@ -301,7 +312,8 @@ Extrinsic output
 
 While a sector's window is open, the block walks the columns 0 to 287 in order and starts again at column 0 after
 column 287. The walk starts at column 0 at each sector start (design decision). Each column leaves as four beats,
-quarters 0 to 3 in order, all from one read of the column.
+quarters 0 to 3 in order, all from one read of the column. The walk starts at most one column every 7 cycles, so
+with ``det_ext_ready`` high the first beats of two columns are at least 7 cycles apart. Its rate is otherwise free.
 
 Each lane of an untouched column is 0. Each lane of a touched column is sat8(L - P), in -127 to 127, where L is the
 posterior after a completed write-back of the column in this sector and P the prior at the same moment, including
@@ -416,13 +428,18 @@ DROP_COLUMN). Two events for one counter in one cycle both count. Status fields 
 decision where the field names leave it open). Decoding is 1 from a sector's start to the last R0 of its last
 iteration. Gathering is 1 from the first kept beat of a first-pass sector to its completion. The current sector
 tag is that of the decoding sector, or of the last one when none decodes, and the gathering tag that of the
-gathering sector, or of the last one gathered. Window open is 1 while the decoding sector's window is open. The
+gathering sector, or of the last one gathered. Until the gathering sector keeps a beat, the gathering tag is that of
+the last sector gathered. Window open is 1 while the decoding sector's window is open. The
 status counters reset only with ``rst_n`` and CONFIG only with ``apb_rst_n``.
 
 The APB side reads copies of the status words, and the ``clk`` side uses a copy of CONFIG. A continuous four-phase
 handshake refreshes both copies. A CONFIG write reaches the ``clk`` side, and a status change reaches the APB side,
-within 100 ns (design decision, a bound on the RTL). The ``clk`` side latches its copy of CONFIG at each sector
-start, so a running sector keeps its settings.
+within 100 ns at the functional clock periods (design decision, a bound on the RTL). The 100 ns count from the
+transfer that causes the change, or, for a beat kept waiting inside the block, from the next cycle in which
+``det_llr_ready`` is high. The fill and start of a sector closed early take up to 600 cycles, and the fields and
+FILLED that they change count from the ``clk`` edge of each change. Either clock may stop once its domain has left
+reset. The handshake then pauses, and each side keeps its last copy until a round completes. The ``clk`` side
+latches its copy of CONFIG at each sector start, so a running sector keeps its settings.
 
 
 Where requests meet
@@ -462,7 +479,8 @@ Where requests meet
      - One job at a time, a waiting refresh first. An extrinsic includes each refresh committed before its read.
    * - Refresh and the window close
      - window
-     - A refresh whose job owns its column is applied. Any other is dropped and counted.
+     - A refresh whose job owns its column may still be applied, and is otherwise dropped and counted. Any other
+       is dropped and counted.
    * - Refresh and first-pass write
      - prior slot
      - They do not share a slot. The gathering sector's columns 224 to 287 wait for the window close and the end of
@@ -521,7 +539,8 @@ that falls closer to a clock edge than the reset-to-output delay counts as falli
        handshake round after the release may use the previous CONFIG or the reset values, and later sectors use the
        reset values until CONFIG is written. Status reads return 0 until that round completes.
 
-In test mode ``test_mode`` bypasses both synchronizers, and the reset inputs act directly.
+In test mode ``test_mode`` bypasses both synchronizers, and the reset inputs act directly. The ports open at the
+release itself, and the first clock edge after it can transfer.
 
 
 Dropped and counted
