@@ -220,3 +220,13 @@ paths, the causes and the fixes.
      - 0
      - 102,718
      - a0_fifth_pass.rst
+   * - r24
+     - mended gather and register link (9b34cff)
+     - finish, GDS, B0
+     - -263.0 placed, +3.9 after fill
+     - 0.000 after fill
+     - +7.6 after fill
+     - 38
+     - 0
+     - 103,398
+     - signoff_r24.rst
