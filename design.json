@@ -83,10 +83,7 @@
       "+test=registers",
       "+test=drops",
       "+test=ordering",
-      "+test=protocol",
-      "+test=gather_count",
-      "+test=sector_tags",
-      "+test=short_sector"
+      "+test=protocol"
     ],
     "timescale": "1ns/1ps"
   },

@@ -44,20 +44,16 @@ The last column names the checks that cover each finding. These checks exist:
    * - drops
      - Testbench run. Each dropped-and-counted case of the *Kayagum-LDPC interface* with its counter, a short sector
        closed by the next tag and filled with zeros, late beats of the last sector started, and a late refresh of
-       the previous sector.
-   * - gather_count
-     - Testbench run. DROP_GATHER for partial columns cut by a stray beat (two events in one cycle) and for lone
-       stray beats, in both buffers.
-   * - sector_tags
-     - Testbench run. A sector lost in mid-gather and a sector lost whole, each followed by four whole sectors,
-       and late beats of the last sector started and of a complete sector waiting for the pipeline.
-   * - short_sector
-     - Testbench run. A sector short of its last column with nothing after it, decoded after the idle close, and
-       sectors that must not be closed: two 4,000-cycle pauses of the detector and a column held with
-       ``det_llr_ready`` low for 4,635 cycles.
+       the previous sector. After a reset the run counts DROP_GATHER for partial columns cut by a stray beat (two
+       events in one cycle) and for lone stray beats, in both buffers.
    * - ordering
      - Testbench run. A hand-over under output back-pressure, refreshes aimed at the look-ahead boundary with one
-       changed refresh among them, and a refresh of the column that the extrinsic walk is about to read.
+       changed refresh among them, and a refresh of the column that the extrinsic walk is about to read. The run
+       then holds the sector tag and short sector cases, each after a reset. A sector lost in mid-gather and a
+       sector lost whole are each followed by four whole sectors, and late beats come from the last sector started
+       and from a complete sector waiting for the pipeline. A sector short of its last column with nothing after it
+       is decoded after the idle close, and two sectors must not be closed: one with two 4,000-cycle pauses of the
+       detector and one with a column held by ``det_llr_ready`` low for 4,635 cycles.
    * - protocol
      - Testbench run. The models' counterexamples as directed cases at the ports: the extrinsic tag across a sector
        start, the slot release at the close, the look-ahead boundary, a refresh gathered in the cycle of the close,
@@ -275,7 +271,7 @@ netlist and the sign-off checks are recorded in the run records.
        LLRs (FILLED), and a beat of the sector that started last is dropped (DROP_SYNC). The gathering sector takes
        the tag of its first kept beat, so a lost sector costs no other, and a sector left short with no beat after
        it is closed after 4,096 idle cycles.
-     - drops, sector_tags, short_sector
+     - drops, ordering
    * - SR-2
      - A refresh of one sector, delayed on the link, arrives after the next sector has started and is applied to
        that sector's column.

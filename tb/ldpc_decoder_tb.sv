@@ -1370,7 +1370,7 @@ module ldpc_decoder_tb;
     vectors = load_case(case_name == "" ? "zero_2it" : case_name);
     if (vectors == null)
       return;
-    watchdog_cycles = 3 * longint'(vectors.iterations + 1) * ITERATION_CYCLES + 10000;
+    watchdog_cycles = cycle + 3 * longint'(vectors.iterations + 1) * ITERATION_CYCLES + 10000;
     reset_both();
     write_config(vectors.iterations, vectors.window, vectors.offset);
     gather_count_seen = 0;
@@ -1577,7 +1577,7 @@ module ldpc_decoder_tb;
       fail("the sector tag run needs the code description");
       return;
     end
-    watchdog_cycles = 150000;
+    watchdog_cycles = cycle + 150000;
     tags_wrong_data();
     tags_lost_data();
     tags_late_beats();
@@ -1785,7 +1785,7 @@ module ldpc_decoder_tb;
       fail("the short sector run needs the code description");
       return;
     end
-    watchdog_cycles = 250000;
+    watchdog_cycles = cycle + 250000;
     short_alone();
     short_pauses();
     short_held();
@@ -2790,6 +2790,20 @@ module ldpc_decoder_tb;
       protocol_handover();
   endtask
 
+  function automatic void expect_all_out();
+    if (board.live.size() != 0)
+      fail($sformatf("%0d sectors still expected at the end", board.live.size()));
+  endfunction
+
+  // A run that follows another starts with a reset, which forgets the sectors still expected, so they are counted
+  // here. The reset checks are off until that reset has begun, as in begin_case, because an APB transfer that ends
+  // in the cycle of the reset still shows apb_pready high.
+  task automatic next_run();
+    expect_all_out();
+    checks_armed = 0;
+    #(clk_period * 0.3);
+  endtask
+
   initial begin : main
     string message;
 
@@ -2849,8 +2863,18 @@ module ldpc_decoder_tb;
       "extrinsic": run_extrinsic();
       "reset": run_reset();
       "registers": run_registers();
-      "drops": run_drops();
-      "ordering": run_ordering();
+      "drops": begin
+        run_drops();
+        next_run();
+        run_gather_count();
+      end
+      "ordering": begin
+        run_ordering();
+        next_run();
+        run_sector_tags();
+        next_run();
+        run_short_sector();
+      end
       "protocol": run_protocol();
       "gather_count": run_gather_count();
       "sector_tags": run_sector_tags();
@@ -2858,8 +2882,7 @@ module ldpc_decoder_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    if (board.live.size() != 0)
-      fail($sformatf("%0d sectors still expected at the end", board.live.size()));
+    expect_all_out();
     board.flush();
     note($sformatf("%0d sectors checked, %0d extrinsic beats, %0d refresh beats taken", board.sectors_checked,
                    board.extrinsic_total, detector.accepted_refresh));
