@@ -84,8 +84,9 @@ run r18. The ECO works in rounds, at most five:
 
 1. Incremental global routing is opened, and a BUFx4 is put beside the pin of every port that reaches logic
    with no buffer.
-2. Slew, capacitance and fanout are repaired, slew to 5% inside its limit, once with ``test_mode`` held at 0 and
-   once with it free.
+2. Slew, capacitance and fanout are repaired, slew to 12% inside its limit, once with ``test_mode`` held at 0 and
+   once with it free. Sign-off's extraction reads up to 13% more slew than the ECO's on a few long nets, and a
+   margin of 5% left one pin of B0 of run r24 at 91.7 ps in sign-off against 84.9 ps in the ECO.
 3. Hold is repaired to 2 ps over the uncertainty, only at the ends that miss it.
 4. Setup is repaired only if the worst slack is negative, and then to zero slack.
 5. Every cell that the round did not add or resize is locked during legalization, so only new and resized

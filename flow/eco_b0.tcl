@@ -85,7 +85,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # dec_data[0] and dec_data[2] did. Each such port gets a buffer beside its pin in every round.
   puts "port buffers: [llength [buffer_bare_ports $block]]"
 
-  repair_slews 5
+  # Sign-off's extraction read up to 13% more slew than this step's on a few long nets (B0 of r24:
+  # load_slew211004/A at 91.8 ps there and 84.9 ps here), so slew is repaired to 12% inside the limit.
+  repair_slews 12
   repair_timing -hold -hold_margin 2 {*}$hold_options
 
   # Setup repair aims at zero slack, which closes A0's last misses (one path at -2.2 ps in run r18)
