@@ -3,7 +3,7 @@ Kayagum-LDPC integration notes
 
 ``ldpc_decoder`` is delivered as a hard macro of 513.216 x 341.28 um (175,150 um²) with 46 SRAM macros inside,
 signal routing on M1 to M7 and supply pins on M8 and M9. Its ports and registers are specified in the
-*Kayagum-LDPC interface*. Two revisions are handed off. A0 is layout run r23, and B0 is an ECO of A0's routed
+*Kayagum-LDPC interface*. Two revisions are handed off. A0 is layout run r24, and B0 is an ECO of A0's routed
 database of that run. They share the outline, the pins, the macros and the clock tree, while their timing views
 differ. Every measured figure below names the run it comes from. Figures that rest on a path through an SRAM use
 the kit's typical-only SRAM views and are estimates.
@@ -40,29 +40,27 @@ Clock latency
 The chip's clock tree must deliver ``clk`` to the detector's and consumer's registers at the time at which the
 block's tree delivers it to the block's own registers. The block's tree runs from the ``clk`` pin on the south
 edge to every ``clk`` sink, SRAM clock pins included. The figures below are those of the routed and extracted tree
-of A0 run r22, timed without the OCV derates (``make clock_segments`` on the finish step). On r23 the same check
-reads 432.0 to 487.7 ps at SS and 272.3 to 320.4 ps at FF, with a skew of 55.7 and 48.1 ps. The earliest sink is
-the latest less the skew, since the records give the latest sink and the skew.
+of A0 run r24, timed without the OCV derates (``make clock_segments`` on the finish step).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``clk``, routed tree of A0 run r22
+   * - ``clk``, routed tree of A0 run r24
      - Slow (SS)
      - Fast (FF)
      - Project limit
    * - Latest sink
-     - 488.1 ps
-     - 325.8 ps
+     - 494.1 ps
+     - 326.2 ps
      - 380 ps
    * - Earliest sink
-     - 443.0 ps
-     - 282.0 ps
+     - 449.2 ps
+     - 287.3 ps
      -
    * - Skew over all sinks
-     - 45.1 ps
-     - 43.8 ps
+     - 44.9 ps
+     - 38.9 ps
      - 60 ps
    * - Mean over the sinks
      - not measured
@@ -70,11 +68,11 @@ the latest less the skew, since the records give the latest sink and the skew.
      -
 
 B0 keeps A0's tree, which the ECO may not change and which the frozen check of B0's sign-off compares with A0's. The ECO's
-own reading of the routed tree of B0 (ECO of A0 run r22, ``scripts/check_clock.py``) gives 434.6 to 481.2 ps at
-the slow corner with a skew of 46.6 ps. That figure is the mean of early and late arrival with the derates, which
-understates the nominal figure at the slow corner (*Clock insertion: segments and three attempts*, section Where
-the time goes), so it does not compare directly with the table. B0's tree at the fast corner has not been
-measured.
+own reading of the routed tree of B0 (ECO of A0 run r24, ``scripts/check_clock.py``) gives 442.5 to 487.2 ps at
+the slow corner with a skew of 44.7 ps, and 282.9 to 321.8 ps at the fast corner with a skew of 38.9 ps. That
+figure is the mean of early and late arrival with the derates, which understates the nominal figure at the slow
+corner (*Clock insertion: segments and three attempts*, section Where the time goes), so it does not compare
+directly with the table. A0's tree reads 487.1 and 321.8 ps the same way.
 
 Insertion misses the project's limit of 380 ps at the slow corner, and the miss is open (*Kayagum-LDPC design
 plan*, section Clock tree). The latency of ``apb_clk`` has not been measured.
@@ -131,8 +129,8 @@ delays take derates of 5%, and SRAM delays 10%.
 
 The budgets apply to inputs and outputs alike. Inside the block each port is timed with a ``BUFx4_ASAP7_75t_R``
 driving it and a 4 fF load, and every port that switches has a BUFx4 buffer at the boundary. The reset and test
-inputs are not timed against a clock in the functional mode. The fourth whole sign-off run of A0 r22 passes slack
-in both modes at every corner, with a worst setup slack of +4.7 ps and a worst hold slack of +6.0 ps.
+inputs are not timed against a clock in the functional mode. The whole sign-off run of A0 r24 passes slack in
+both modes at every corner, with a worst setup slack of +14.8 ps and a worst hold slack of +7.7 ps.
 
 
 Reset sequencing
@@ -141,7 +139,7 @@ Reset sequencing
 ``rst_n`` and ``apb_rst_n`` are active low. At power-up both are held low while both clocks run. They may be
 released in either order, and later each may be asserted alone, at any time and asynchronously. The four-state
 reset simulation of the final netlists releases ``apb_rst_n`` first and then ``rst_n``, asserts each alone and
-both together, and passes on A0 and B0 of run r22 (``make reset_x``, ``make reset_x_b0``).
+both together, and passes on A0 and B0 of run r24 (``make reset_x``, ``make reset_x_b0``).
 
 Each reset is released through a two-stage synchronizer in its own domain (``ldpc_reset_sync``), so its clock
 must run while it is released and afterwards. The block's other registers have synchronous resets, and the
@@ -200,7 +198,7 @@ asynchronous set to the outputs it forces low is not bounded, because timing doe
      - no hold requirement
      -
 
-The third whole sign-off run of A0 r19 read a recovery slack of +206.8 ps from ``rst_n`` to its synchronizer. The
+The whole sign-off run of A0 r24 read a recovery slack of +193.8 ps at SS from ``rst_n`` to its synchronizer. The
 delay from a reset to the outputs it forces low has not been measured.
 
 
@@ -270,7 +268,7 @@ Power and supply
 
 The block has one supply domain with the pins ``VDD`` and ``VSS`` at a nominal 0.7 V. The pins are the M8 and M9
 straps of the block's grid, which run over the whole core. The chip grid must connect to them over the whole
-block. The third and fourth whole sign-off runs of A0 (r19 and r22) took the supplies at the M9 pin shapes, 46 of
+block. The whole sign-off runs of A0 (r19, r22 and r24) took the supplies at the M9 pin shapes, 46 of
 ``VDD`` and 47 of ``VSS``.
 
 .. list-table::
@@ -319,14 +317,11 @@ limit must leave room for both.
      - Value
      - Run
    * - Power at the workload activity
-     - 463.2 mW
-     - fourth whole sign-off run of A0 r22
+     - 465.0 mW
+     - whole sign-off run of A0 r24
    * - Static drop, ``VDD`` and ``VSS``
-     - within 3% (passes)
-     - fourth whole sign-off run of A0 r22, whose record gives no drop figure
-   * - Static drop, ``VDD`` and ``VSS``
-     - 1.39% and 1.37% at 466.7 mW
-     - third whole sign-off run of A0 r19
+     - 1.22% and 1.12% (8.6 and 7.8 mV)
+     - whole sign-off run of A0 r24
    * - Power and drop of B0
      - not measured
      - B0 has had no whole sign-off run to a verdict
@@ -361,7 +356,7 @@ Test
 
 Both clocks run at 10 ns (100 MHz) in shift. In the chip's mission mode ``test_mode``, ``scan_en`` and
 ``scan_in`` are held at 0. No constraints exist for capture, so capture has not been timed. The shift mode is
-timed by the block's shift constraints and passes in the fourth whole sign-off run of A0 r22.
+timed by the block's shift constraints and passes in the whole sign-off run of A0 r24.
 
 There are 32 chains, each in one clock domain, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. All
 registers are scan registers except the reset synchronizers, and no chain ends on the first stage of a
@@ -376,11 +371,11 @@ gated by ``test_mode``.
    * - Chains
      - Clock
      - Ports
-     - Flops (stitch report of A0 run r22)
+     - Flops (stitch report of A0 run r24)
    * - 0 to 30
      - ``clk``
      - ``scan_in[30:0]``, ``scan_out[30:0]``
-     - 1,157 in 26 chains, 1,158 in 5 chains
+     - 1,157 in 11 chains, 1,158 in 20 chains
    * - 31
      - ``apb_clk``
      - ``scan_in[31]``, ``scan_out[31]``
@@ -388,11 +383,11 @@ gated by ``test_mode``.
    * - All
      -
      -
-     - 35,998
+     - 36,013
 
-The lengths are those of the stitch report of A0 run r22 (``place/reports/scan_chains.tsv``, the same file in r23), which the trace
-of the final netlist of run r20 gave too. The 32 chains pass the scan shift simulation at these lengths on A0 and
-B0 (``make scan_shift``, ``make scan_shift_b0``), and B0 keeps A0's chains. A load of the
+The lengths are those of the stitch report of A0 run r24 (``place/reports/scan_chains.tsv``). The 32 chains pass
+the scan shift simulation at these lengths on A0 and B0 of r24 (``make scan_shift``, ``make scan_shift_b0``), and
+B0 keeps A0's chains. A load of the
 longest chain takes 1,158 cycles, 11.58 us at 10 ns.
 
 In shift every input and output is timed at 3.0 ns (30%) against the reference register of its clock, as in the
@@ -413,8 +408,8 @@ section Port timing.
 A0 and B0
 ---------
 
-B0 is an ECO of A0's routed database of run r23 under a raised hold margin and a tighter transition limit. The
-*B0 ECO* notes (``eco/README.rst``) describe it, and ``runs/b0_eco.rst`` records its run. Flow figures are each
+B0 is an ECO of A0's routed database of run r24 under a raised hold margin and a tighter transition limit. The
+*B0 ECO* notes (``eco/README.rst``) describe it, and ``runs/signoff_r24.rst`` records its run. Flow figures are each
 step's own reading after fill, at the revision's own limits unless marked.
 
 .. list-table::
@@ -422,8 +417,8 @@ step's own reading after fill, at the revision's own limits unless marked.
    :widths: 40 30 30
 
    * - Figure
-     - A0 (run r23)
-     - B0 (ECO of A0 r23)
+     - A0 (run r24)
+     - B0 (ECO of A0 r24)
    * - Hold uncertainty, every clock
      - 5 ps
      - 10 ps
@@ -435,46 +430,44 @@ step's own reading after fill, at the revision's own limits unless marked.
      - the same
    * - Cells added, resized, moved, removed
      -
-     - 360, 396, 3, 0 (0.33% of the placed cells)
+     - 571, 676, 7, 0 (0.53% of the placed cells)
    * - Registers and clock gates added
      -
      - none
    * - Setup slack, slow corner (flow)
-     - +14.3 ps
-     - +14.2 ps
+     - +3.9 ps
+     - +3.7 ps
    * - Hold slack, fast corner (flow)
-     - +9.2 ps (+4.2 ps at B0 limits)
-     - +4.2 ps
+     - +7.6 ps (+2.6 ps at B0 limits)
+     - +2.6 ps
    * - Data pins over 90 ps, slow corner (flow)
-     - 235
-     - 0
-   * - Clock pins over 90 ps (flow)
-     - 0 (one over 80 ps, 81.7 ps)
+     - 193
      - 0
    * - Sign-off
-     - whole run ``SIGNOFF PASS`` (27 checks), setup +24.1 ps, hold +7.0 ps
-     - frozen, slack (setup +24.0 ps, hold +2.3 ps) and electrical (worst 89.1 ps) pass; no whole run
+     - whole run ``SIGNOFF PASS`` (28 checks), setup +14.8 ps, hold +7.7 ps
+     - frozen, slack (setup +14.9 ps, hold +2.7 ps) and electrical (worst 88.3 ps) pass; whole run started after
+       A0's
    * - SLVT share, hold-buffer area
-     - 15.22%, 1.56%
-     - 15.28%, 1.56%
+     - 15.59%, 1.73%
+     - 15.69%, 1.73%
    * - Standard cells without taps
-     - 226,582
-     - 226,942
+     - 236,276
+     - 236,847
 
 The ECO may add, resize or move at most 3% of the placed cells and add no register or clock gate. Sign-off's
 frozen check holds B0's ports, logic, clock tree, pins, pin order and outline to A0's final DEF. Because B0 keeps
 A0's clock tree, A0's routing step sizes up any tree buffer that drives a clock pin over 80 ps at the slow corner,
-which leaves room for sign-off's reading of B0's clock pins, about 4 ps above the flow's on r22. The sign-off
-figures are those of ``runs/signoff_r23.rst``.
+which leaves room for sign-off's reading of B0's clock pins, about 4 ps above the flow's on r22. The ECO repairs
+data slew to 12% inside the limit, because sign-off's extraction reads up to 13% more slew than the ECO's on a
+few long nets.
 
 
 Hand-off views
 --------------
 
 ``make views`` builds the views of each revision, A0 in ``build/ldpc_decoder/views`` and B0 in
-``build/ldpc_decoder_b0/views``, from that revision's final database. None of them is committed. The views of A0 run r22 and of its B0 ECO were
-built and checked (``views_check.txt``: ``VIEWS PASS`` on both). Those of r23 are built last by ``make signoff``
-and had not been built when this was written.
+``build/ldpc_decoder_b0/views``, from that revision's final database. None of them is committed. The views of A0
+run r24 and of its B0 ECO were built and checked (``views_check.txt``: ``VIEWS PASS`` on both, 55 items each).
 
 .. list-table::
    :header-rows: 1
@@ -519,14 +512,14 @@ and no uncertainty, at each corner, and compares the model's arcs at zero input 
    :header-rows: 1
    :widths: 40 60
 
-   * - Arcs (A0 and B0 of run r22)
+   * - Arcs (A0 and B0 of run r24)
      - Model against the block's own timing
    * - Setup and hold of ``det_llr_data[0]``, ``det_llr_valid``, ``dec_ready``, ``det_ext_ready``,
        ``apb_pwrite``, ``apb_pwdata[0]``
      - equal within 0.1 ps at SS and FF
    * - Clock to output of ``det_llr_ready``, ``det_ext_data[0]``, ``dec_data[0]``, ``dec_valid``,
        ``apb_prdata[0]``, ``apb_pready``, with the chip's 5% derate applied to the model
-     - 1.8 to 12.4 ps (0.3% to 2.0%) earlier than the block at both corners, most at ``dec_data[0]`` at SS; the
+     - 1.5 to 10.0 ps (up to 1.6%) earlier than the block at both corners, most at ``dec_data[0]`` at SS; the
        check allows 2 ps or 2%
 
 The clock-to-output arcs are therefore up to 2% optimistic for setup at the chip and up to 2% pessimistic for

@@ -82,3 +82,27 @@ the scoreboard's survivor is no longer among its survivors. Four remain, the oth
 last two drawn as control mutants). That run did not try the survivors for equivalence, since its proof ran
 out of memory beside the other checks (the tool's process ended with signal 9), so the findings of the table
 stand as the project's own reading.
+
+Survivor of the mended gather
+-----------------------------
+
+The whole runs of A0 r24 (commits 9b34cff and 2a842d0) pass the mutant check with one new survivor, mutant 9:
+``ldpc_gather.sv:431``, bit 1 of ``gather_tag + 2'd1`` stuck at 0 at a sector start. The increment gives the
+gathering sector a provisional tag, and the sector takes the tag of its first kept beat in any case. By reading,
+the provisional tag reaches no port of the decoder. ``tag_current`` decides a beat only once the sector has kept
+one or is complete, the STATUS copy (``gathering_tag``) is taken only in those states, ``previous_tag`` takes the
+value before the increment, and the sequencer takes ``next_sector_tag`` while ``next_sector_ready`` is high, one
+cycle before the sector start.
+
+Two proofs were tried on ``ldpc_gather`` alone, with Yosys (``miter -equiv``) and ``abc pdr`` under SymbiYosys,
+in a scratch folder that is not committed. At the module's own outputs the mutant is not equivalent: PDR gave a
+counterexample in 30 s, two sector starts in a row after reset, after which ``next_sector_tag`` reads 2 in the
+RTL and 0 in the mutant. The same trace replayed in the simulator on the committed RTL and the mutated copy gave
+the same difference. The sequencer never gives two sector starts without a complete sector between them. With
+that environment assumed (a start only after ``next_sector_ready``, a fill grant only on request,
+``next_sector_tag`` compared only while ``next_sector_ready`` is high), PDR had no verdict after 16 minutes and
+was stopped, so equivalence at the decoder's ports is not proved. The same set-up failed, as it must, on a
+mutant of ``previous_tag`` (PDR, step 10) and on one of the DROP_GATHER count (step 8).
+
+The bench sees only the decoder's ports, so no run of it can read the provisional tag. The survivor stays, as
+redundant logic within the decoder, and the mutant check's bars pass with it.

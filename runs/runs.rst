@@ -230,3 +230,13 @@ paths, the causes and the fixes.
      - 0
      - 103,398
      - signoff_r24.rst
+   * - r24 B0
+     - r24's, B0 ECO with a slew margin of 12% (04e2fe5)
+     - B0 ECO, sign-off of A0
+     - +3.7 after fill (B0)
+     - 0.000 after fill
+     - +2.6 after fill (B0)
+     - not read (incremental routes)
+     - 0
+     - 103,428
+     - signoff_r24.rst

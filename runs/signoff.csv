@@ -1,15 +1,15 @@
 name,figure,value
 ldpc_decoder,bench_sector_cycles,9216
-ldpc_decoder,cell_area_um2,31844.6
+ldpc_decoder,cell_area_um2,32525
 ldpc_decoder,core_area_um2,167842
 ldpc_decoder,die_area_um2,175150
 ldpc_decoder,excepted_endpoints,472
 ldpc_decoder,exceptions,16
-ldpc_decoder,hold_slack_ns,0.007019
+ldpc_decoder,hold_slack_ns,0.007736
 ldpc_decoder,max_delays_ns,15.714
 ldpc_decoder,period_ns,0.714
-ldpc_decoder,power_mw,463.188
-ldpc_decoder,setup_slack_ns,0.024115
-ldpc_decoder,synth_cells,133306
-ldpc_decoder,timed_endpoints,165174
-ldpc_decoder,wire_length_um,4.11043e+06
+ldpc_decoder,power_mw,464.954
+ldpc_decoder,setup_slack_ns,0.014778
+ldpc_decoder,synth_cells,133533
+ldpc_decoder,timed_endpoints,165234
+ldpc_decoder,wire_length_um,4.19149e+06

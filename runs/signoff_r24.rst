@@ -75,6 +75,128 @@ had ended, so it gave no verdict and wrote no record. These lines had come by th
 
 Size, structure, coverage, grid, crossings, power, placement, parasitics, corners, exceptions, constrained, sdc
 and macros also passed. The design check fails because the bench now has 15 runs and the command takes at most
-12: the three new runs must be folded into existing ones. Mutant 9 (the provisional tag of the next gathering
-sector) survives every run, because each run's first kept beat sets that tag again; it needs a test in which
-the provisional tag is read (STATUS before a kept beat). B0 had no sign-off run on r24.
+12, so the three new runs were folded into existing ones (below). Mutant 9 (the provisional tag of the next
+gathering sector) survives every run, because the sector's first kept beat sets that tag again before any port
+can show it (``runs/mutants.rst``).
+
+Bench fold
+----------
+
+Commit 2a842d0 folds the three new runs into existing ones: the drops run ends with the gather-count cases, and
+the ordering run with the sector-tag and short-sector cases, each after a reset. A step between two parts fails
+the run on sectors still expected, and holds the reset checks off until the next reset has begun (the last APB
+read of the drops part ends in the edge at which that reset starts). The twelve runs take 30.4 s in the bench
+check (ordering 6.3 s, protocol 6.3 s, reset 7.5 s). Against the RTL of 9f189af, the folded drops run fails
+with the gather-count run's 4 errors and the folded ordering run with the 18 and 1 errors of the sector-tag and
+short-sector runs, with the same messages. ``signoff run --only lock,design,bench`` passes (design 14 of 14,
+bench 16 of 16).
+
+A0's second whole run
+---------------------
+
+``make signoff_a0 SIGNOFF_ARGS=--record`` on commit 2a842d0 (the layout of 9b34cff, rebuilt here) started at 16:05
+UTC and ended with ``SIGNOFF PASS`` after 9,369 s (2 h 36 min), its largest process at 26.1 GB
+(``signoff_runs.tsv``). It wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 2198 s
+   PASS  bench        16 of 16 items passed, 2229 s
+   PASS  rtl          6 of 6 items passed, 2383 s
+   PASS  gatesim      24 of 24 items passed, 4180 s
+   PASS  electrical   13 of 13 items passed, 4935 s
+   PASS  slack        45 of 45 items passed, 4980 s
+   PASS  ir           2 of 2 items passed, 5058 s
+   PASS  lvs          7 of 7 items passed, 6707 s
+   PASS  mutants      2 of 2 items passed, 7737 s
+   PASS  routing      5 of 5 items passed, 8808 s
+   PASS  drc          3 of 3 items passed, 9236 s
+   figures: bench_sector_cycles=9216 synth_cells=1.3353e+05 die_area_um2=1.7515e+05 core_area_um2=1.6784e+05 cell_area_um2=32525 wire_length_um=4.1915e+06 power_mw=464.95 period_ns=0.714 setup_slack_ns=0.014778 hold_slack_ns=0.007736 timed_endpoints=1.6523e+05 exceptions=16 excepted_endpoints=472 max_delays_ns=15.714
+   SIGNOFF PASS ldpc_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 28 checks also include lock, size, design, structure, equiv, crossings, grid, placement, power, parasitics,
+corners, macros, exceptions, clocks, sdc, constrained and goals, all passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - A0, sign-off's reading
+     - r23
+     - r24
+   * - Setup, worst over modes and corners
+     - +24.1 ps
+     - +14.8 ps (an operand SRAM's read data to ``u_crossbar.r2_data[715]``)
+   * - Hold, worst over modes and corners
+     - +7.0 ps
+     - +7.7 ps
+   * - Power, static IR drop (VDD, VSS)
+     - 463 mW
+     - 465 mW, 1.22%, 1.12%
+   * - Line and branch coverage
+     - passed, not recorded
+     - 99.81%, 99.37%
+   * - Mutants caught (all, control)
+     - passed, not recorded
+     - 27 of 30, 18 of 20
+   * - Wall time, largest process
+     - 4 h 48 min, 31.6 GB (another machine)
+     - 2 h 36 min, 26.1 GB
+
+The survivors are 4, 29, 92 and 102 of the earlier runs (``runs/mutants.rst``) and 9, the provisional tag of the
+next gathering sector, which no port shows (``runs/mutants.rst``, section Survivor of the mended gather). Between
+16:38 and 17:10 and again from 17:23 to 17:56, B0's added checks ran beside this run at ``-j 2`` (below).
+
+B0: electrical miss and the ECO's slew margin
+---------------------------------------------
+
+The flow was rebuilt from an empty build folder on this machine (``make eco_b0``, 11 minutes) and gave r24 again,
+to the ECO's counts (185 added, 229 resized, 3 moved). ``signoff run signoff/ldpc_decoder_b0.toml --only
+frozen,slack,electrical -j 2`` on that B0 failed one pin:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 439 s
+   FAIL  electrical   11 of 13 items passed, 1927 s
+           fail slew/func/SS: 1 pins over; worst load_slew211004/A 0.09171 ns (at most 0.09)
+           fail slew/shift/SS: 1 pins over; worst load_slew211004/A 0.09171 ns (at most 0.09)
+   PASS  slack        45 of 45 items passed, 1934 s
+   figures: period_ns=0.714 setup_slack_ns=0.014777 hold_slack_ns=0.002736
+
+The pin is the input of a buffer on the scan-out path behind ``scan_out_gate_3``, on a 67 um net. The ECO's own
+extraction read 84.9 ps there with ``test_mode`` free, inside its repair margin of 5%. A timing session of the
+ECO's netlist read each extraction in turn (the ECO's SPEF and sign-off's ``parasitics/SS.spef``) and listed
+every pin over 70 ps at the slow corner. Most pins agree within 1 ps, and 22 read over 3 ps more in sign-off, up
+to 13% on the long scan-out nets (``load_slew211373/A``: 87.4 ps against 77.4 ps). Commit 04e2fe5 raises the
+ECO's slew margin to 12%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - B0 of r24
+     - Slew margin 5%
+     - Slew margin 12%
+   * - Cells added, resized, moved (share), rounds
+     - 185, 229, 3 (0.18%), 2
+     - 571, 676, 7 (0.53%), 3
+   * - Setup / hold in the ECO
+     - +4.0 / +2.6 ps
+     - +3.7 / +2.6 ps
+   * - Worst data slew in the ECO, ``test_mode`` free, SS
+     - 85.7 ps
+     - 80.8 ps
+   * - Sign-off setup / hold
+     - +14.8 / +2.7 ps
+     - +14.9 / +2.7 ps
+   * - Sign-off worst slew at SS
+     - 91.7 ps (fail)
+     - 88.3 ps, ``load_slew125389/Y`` (pass)
+   * - SLVT share, hold-buffer area
+     - 15.62%, 1.73%
+     - 15.69%, 1.73%
+
+The second reading of frozen, slack and electrical passes (481, 1952 and 1956 s, ``-j 2`` beside A0's whole run).
+The first start of it, at ``-j 4``, was stopped after 20 minutes because it and A0's whole run had 19 of the 24 GB
+of swap in use. B0's scan shift (32 chains) and four-state reset run (1,525 checks) pass on the new B0, and its
+clock reads as before (442.5 to 487.2 ps at SS, skew 44.7 ps, ``scripts/check_clock.py``).
