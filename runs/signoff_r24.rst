@@ -46,6 +46,13 @@ runs of the placement step on the same database, one with ``repair_timing -skip_
 closes the gap (+1.2 ps), and the run routes with positive slack. The cause is not found, and the placement
 bar is listed (``placement_slack``).
 
+A third diagnostic run of the placement step, from r24's power-grid database at four threads with
+``repair_timing -setup -skip_remap`` and nothing else changed, kept its repair: the repair's own reading ended
+at -48.2 ps after its sizing and buffering rows, full timing then read -149.5 ps, and the step reported -149.8 ps
+against r24's -263.0 ps. Both the logic rebuilds and a gap of about 100 ps between the repair's own reading and
+full timing therefore stand behind the miss. The flow was not changed, since a new layout needs new whole runs
+of both revisions.
+
 Own checks on r24 (commit 9b34cff): ``make check_timing`` and ``make check_floorplan`` pass, scan shift passes on
 32 chains for A0 and B0, the four-state reset run passes 1,525 checks for A0 and B0, ``make equivalence`` reads
 EQUIVALENT, and ``make clock_segments`` fails the insertion budget (494.1 ps against 380 ps, listed).
