@@ -207,3 +207,33 @@ The second reading of frozen, slack and electrical passes (481, 1952 and 1956 s,
 The first start of it, at ``-j 4``, was stopped after 20 minutes because it and A0's whole run had 19 of the 24 GB
 of swap in use. B0's scan shift (32 chains) and four-state reset run (1,525 checks) pass on the new B0, and its
 clock reads as before (442.5 to 487.2 ps at SS, skew 44.7 ps, ``scripts/check_clock.py``).
+
+B0's whole run
+--------------
+
+``make signoff_b0 SIGNOFF_ARGS=--record`` on commit 04e2fe5 started at 18:40 UTC, after A0's run had ended, and
+ended with ``SIGNOFF PASS`` after 10,674 s (2 h 58 min), its largest process at 35.9 GB. It is the first whole
+run of B0 to a verdict. It added B0's rows to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 2632 s
+   PASS  bench        16 of 16 items passed, 2691 s
+   PASS  gatesim      24 of 24 items passed, 3888 s
+   PASS  electrical   13 of 13 items passed, 4964 s
+   PASS  slack        45 of 45 items passed, 4989 s
+   PASS  mutants      2 of 2 items passed, 6769 s
+   PASS  lvs          7 of 7 items passed, 7611 s
+   PASS  drc          3 of 3 items passed, 7815 s
+   PASS  ir           2 of 2 items passed, 9567 s
+   PASS  routing      5 of 5 items passed, 10590 s
+   figures: bench_sector_cycles=9216 synth_cells=1.3353e+05 die_area_um2=1.7515e+05 core_area_um2=1.6784e+05 cell_area_um2=32555 wire_length_um=4.1891e+06 power_mw=465 period_ns=0.714 setup_slack_ns=0.014867 hold_slack_ns=0.002736 timed_endpoints=1.6523e+05 exceptions=16 excepted_endpoints=472 max_delays_ns=15.714 eco_changed_pct=0.52946
+   SIGNOFF PASS ldpc_decoder-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The 29 checks also include lock, size, design, structure, equiv, rtl, coverage, placement, crossings, grid,
+parasitics, corners, power, exceptions, constrained, clocks, sdc, macros and goals, all passed. Static drop reads
+1.22% on VDD and 1.12% on VSS at 465 mW, and the mutant survivors are those of A0's run. Both revisions of r24 thus
+pass the sign-off command in whole runs, A0 in 2 h 36 min and B0 in 2 h 58 min, one after the other. The flow,
+the ECO of commit 04e2fe5 and the two runs add up to under six hours, but they ran here as separate make calls,
+not as one ``make signoff`` from a clean checkout, and the own checks that ``make signoff`` runs after them were
+run by hand: clock insertion fails its budget (listed), the others pass.
