@@ -106,3 +106,39 @@ mutant of ``previous_tag`` (PDR, step 10) and on one of the DROP_GATHER count (s
 
 The bench sees only the decoder's ports, so no run of it can read the provisional tag. The survivor stays, as
 redundant logic within the decoder, and the mutant check's bars pass with it.
+
+Unset first-touch flag
+----------------------
+
+With the assignment of ``r0_set_touched`` taken out of ``ldpc_sequencer.sv`` (line 413), the register has no
+driver and stays 0 in the simulator, so no write-back sets a column's touched flag. Every extrinsic beat is then
+0 in every lane, and a refresh of a touched column writes only its prior. All twelve runs of the bench of commit
+f0f6213 passed with the fault, applied by hand to a copy of the RTL. The bench accepted a zero extrinsic as a
+read before the column's first write-back unless it knew that the read came late, and it knew a read's time only
+after a wait of over 32 cycles with ``det_ext_ready`` high, and judged it only against the sector's dec beats,
+which come after the window has closed. In the refresh run the fault read 49, 197 and 195 columns of the first
+three sectors as untouched (one each with the committed RTL), and the changed refresh of column 37 decoded as the
+option "refresh dropped", which the run accepts.
+
+The bench now bounds both times from the ports. A column is read only after the last beat of the column two
+places before it in the walk has left, since the walk holds one read column until the beat buffer is empty
+(*Kayagum-LDPC design plan*, section Window port). R0 takes at most one entry a cycle and the stages after it
+never stall, so the first dec beat, which follows column 0's last write of the sector, comes at least as many
+cycles after a column's first write-back as entries lie between the two. A zero extrinsic read after that bound
+(with a margin of 4 cycles for the age of the sampled flag) fails, unless a touched state of the column is zero
+as well. The bound is not taken for a sector without a dec beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - Twelve runs with the new bound
+   * - As committed
+     - all pass; every zero read is of column 0 or 1, the first two of a walk, which the bound does not judge
+   * - ``r0_set_touched`` unassigned
+     - all fail on zero extrinsics, from 22 errors (extrinsic) to 3,755 (ordering)
+
+The refresh run keeps a weakness. It accepts the option "refresh dropped" without tying it to DROP_REFRESH,
+which counts every refresh column not applied at the close, so a fault that wrote only the prior of a touched
+column but left its extrinsic right would decode as a dropped refresh and pass that run.

@@ -49,6 +49,7 @@ package ldpc_testbench_pkg;
   int entry_shift[ENTRIES];
   int entry_layer[ENTRIES];
   int column_first_entry[COLUMNS];
+  int column_last_entry[COLUMNS];
   bit code_ready;
 
   function automatic int saturate(int value);
@@ -214,6 +215,7 @@ package ldpc_testbench_pkg;
         return "schedule is not in layer order";
       if (column_first_entry[entry_column[e]] < 0)
         column_first_entry[entry_column[e]] = e;
+      column_last_entry[entry_column[e]] = e;
     end
     for (int c = 0; c < COLUMNS; c++)
       if (column_first_entry[c] < 0)
@@ -1048,6 +1050,13 @@ package ldpc_testbench_pkg;
                              $signed(option.state[column][floor[column]][8*lane +: 8])));
           end
         end else begin
+          // a read that must have seen the column touched takes the first touched state that matches, if any
+          if (found == 0 && !untouched_allowed(s, i, 0))
+            for (int st = 1; st < option.state_count[column]; st++)
+              if (option.state[column][st] === value) begin
+                found = st;
+                break;
+              end
           floor[column] = found;
           if (found == 0) begin
             zeros++;
@@ -1064,14 +1073,40 @@ package ldpc_testbench_pkg;
       return bad;
     endfunction
 
+    // latest cycle of a column's first write-back, from the first dec beat. R0 takes at most one entry a cycle
+    // and the stages after it never stall, so column 0's last write of the sector follows it by at least the
+    // entries between them.
+    function longint touched_by(sector_record s, int column);
+      longint entries;
+      if (s.first_output_cycle < 0)
+        return -1;
+      entries = longint'(s.iterations - 1) * ENTRIES + column_last_entry[0] - column_first_entry[column];
+      if (entries <= 0)
+        return -1;
+      return s.first_output_cycle - entries;
+    endfunction
+
     // every first touch is in iteration 1 and a column is output after its last write, so a read that surely
     // came after the column's own dec beat, or after any dec beat of a sector of two or more iterations, must
     // see the column touched
     function bit untouched_allowed(sector_record s, int read, bit report);
       int column;
       longint earliest;
+      longint walked;
+      longint touched;
       column = s.extrinsic_column[read];
       earliest = s.extrinsic_earliest_read[read];
+      // a column is read only after the beats of the column two places before it in the walk have left, and
+      // its touched flag is sampled a cycle before the read
+      walked = read >= 2 ? s.extrinsic_cycle[read - 2] - 4 : -1;
+      touched = code_ready ? touched_by(s, column) : -1;
+      if (touched >= 0 && walked >= touched) begin
+        if (report)
+          fail($sformatf("%s: extrinsic of column %0d is 0 in every lane (beat at cycle %0d, %0.3f ns), read at cycle %0d or later, after the column's first write-back at cycle %0d at the latest (first dec beat at cycle %0d)",
+                         s.label, column, s.extrinsic_cycle[read], s.extrinsic_time[read], walked, touched,
+                         s.first_output_cycle));
+        return 0;
+      end
       if (earliest < 0)
         return 1;
       if (s.output_count > column && earliest > s.output_cycle[column]) begin
