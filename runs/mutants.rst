@@ -141,8 +141,9 @@ as well. The bound is not taken for a sector without a dec beat.
 
 On commit 70e5c79, ``signoff run --only lock,design,bench,coverage,mutants`` passes in 39 min with four jobs:
 bench 16 of 16 items (the twelve runs 45 s in all), coverage 99.81% of lines and 99.37% of branches, mutants 27
-of 30 and 18 of 20 with the survivors 4, 9, 29, 92 and 102 of the whole runs of r24. Those whole runs were made
-with the bench before this change.
+of 30 and 18 of 20 with the survivors 4, 9, 29, 92 and 102 of the whole runs of r24. Its gate-level check passes
+on the final netlists of A0 and B0 of r24 (``runs/signoff_r24.rst``). The whole runs of r24 were made with the
+bench before this change.
 
 The refresh run keeps a weakness. It accepts the option "refresh dropped" without tying it to DROP_REFRESH,
 which counts every refresh column not applied at the close, so a fault that wrote only the prior of a touched

@@ -237,3 +237,21 @@ pass the sign-off command in whole runs, A0 in 2 h 36 min and B0 in 2 h 58 min, 
 the ECO of commit 04e2fe5 and the two runs add up to under six hours, but they ran here as separate make calls,
 not as one ``make signoff`` from a clean checkout, and the own checks that ``make signoff`` runs after them were
 run by hand: clock insertion fails its budget (listed), the others pass.
+
+Bench with the first-touch bound
+--------------------------------
+
+The bench of commit 70e5c79 fails a zero extrinsic read after the column's first write-back
+(``runs/mutants.rst``, section Unset first-touch flag). It came after both whole runs, so their bench, gatesim,
+coverage and mutants items rest on the bench before it. The flow and ECO rebuilt here from an empty build folder
+gave A0 and B0 equal to r24 (A0 +3.9 ps setup and +7.6 ps hold after fill, B0 571 added, 676 resized and 7 moved
+cells with +3.7 ps and +2.6 ps), and the new bench was run through the checks that use it, each in its own
+output folder:
+
+.. code-block:: text
+
+   A0  --only lock,design,bench,coverage,mutants   PASS  bench 16 of 16, coverage 3 of 3, mutants 2 of 2, 2,360 s
+   A0  --only gatesim                              PASS  24 of 24 items, 2,134 s
+   B0  --only gatesim                              PASS  24 of 24 items, 2,165 s
+
+No whole run of either revision was made with the new bench.
